@@ -24,7 +24,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds layout-report check-layout ir-estimate early \
         cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -60,8 +60,48 @@ place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan_insert.tcl \
                       flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl \
-                      flow/scripts/fence_group.tcl flow/scripts/libraries.tcl
+                      flow/scripts/fence_group.tcl flow/scripts/libraries.tcl \
+                      flow/scripts/stage_common.tcl
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/3_place.log flow/scripts/place.tcl
+
+# Clock trees, from the placement
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/stage_common.tcl
+	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts.log flow/scripts/cts.tcl
+
+# Insertion delay, skew and port registers, one corner a session
+clock-report: $(BUILD)/4_cts.odb flow/scripts/clock_report.tcl
+	for corner in slow fast; do \
+	  IFD_BUILD=$(BUILD) IFD_STAGE=$(or $(STAGE),4_cts) IFD_CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD)/clock_report_$$corner.log flow/scripts/clock_report.tcl || exit 1; \
+	done
+
+# Global and detailed routing
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl
+	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/5_1_grt.log flow/scripts/global_route.tcl
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/5_2_route.log flow/scripts/detail_route.tcl
+
+# Fill, final database and GDS
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/scripts/final.tcl
+	IFD_BUILD=$(BUILD) IFD_ROUTED=5_2_route IFD_RESULTS=$(ORFS_RESULTS) \
+	  $(OPENROAD) -log $(BUILD)/6_final.log flow/scripts/final.tcl
+
+# The fakeram macros have no layout, only their LEF abstracts.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Layout facts and the floorplan and scan check
 layout-report: $(BUILD)/reports/3_place_layout.txt

@@ -34,22 +34,8 @@ set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_clock -max 2500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# Scan ports
-# scan_in and scan_out carry nothing in functional operation, so they are
-# timed against clk with a nominal 100 ps outside delay.
-set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
-
-# Resets
-# rst_n and presetn are asynchronous. The zero delay against their own clock
-# only keeps them constrained, and the crossing bounds below replace it.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0 [get_ports presetn]
-
-# Find the capture pins of paths from the sources into a clock's registers
-proc capture_pins {sources clock} {
+# Find the register data pins of a clock that the sources reach
+proc fanout_into {sources clock} {
   set data_pins {}
   foreach pin [all_registers -clock $clock -data_pins] {
     dict set data_pins [get_full_name $pin] 1
@@ -60,12 +46,40 @@ proc capture_pins {sources clock} {
       lappend found $pin
     }
   }
+  return $found
+}
+
+# Find the capture pins of paths from the sources into a clock's registers
+proc capture_pins {sources clock} {
+  set found [fanout_into $sources $clock]
   if {![llength $found]} {
     error "no crossing into $clock found"
   }
   puts "Crossing into $clock: [llength $found] capture pins"
   return $found
 }
+
+# Scan ports
+# scan_in and scan_out carry nothing in functional operation, so they get a
+# nominal 100 ps outside delay. Each scan_in is timed against the clock of
+# the flops it feeds, because the chain that holds the pclk segment starts
+# with it. The chains are stitched after placement, so this is traced.
+foreach port [get_ports {scan_in[*]}] {
+  set reference $core_clock
+  if {[llength [fanout_into $port pclk]]} {
+    set reference $apb_clock
+  }
+  set_input_delay {*}$reference -max 100 $port
+  set_input_delay {*}$reference -min 0 $port
+}
+set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# Resets
+# rst_n and presetn are asynchronous. The zero delay against their own clock
+# only keeps them constrained, and the crossing bounds below replace it.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock 0 [get_ports presetn]
 
 # Clock domain crossings
 # Each crossing is bounded by one core period from the launching clock pin,

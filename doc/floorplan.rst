@@ -3,45 +3,45 @@ Floorplan
 
 The interference detector is a 2:1 rectangle with its long edge to the
 south, where the DFE abuts. Both streams leave on that edge, and clocks,
-resets, APB and scan enter from the west. The six SRAMs stand along the
-north edge and in a stack on the east edge, away from the crowded port
+resets, APB and scan enter from the west. The five SRAMs stand along the
+north edge and in a stack at the east end, away from the crowded port
 strip, with their pin edges turned towards the logic they serve. The
-register file and the cyclic lanes share one fenced region between the two
-lane SRAMs.
+register file and the cyclic lane share one fenced region between the lane
+SRAM and the history SRAM.
 
 The floorplan is built by ``flow/scripts/floorplan.tcl`` from the
 synthesized netlist. Every size below is derived by the script from that
-netlist, so the figures given here are those of the two-lane netlist and
-change a little with the RTL.
+netlist. The figures are those of the one-lane netlist (``LANES`` = 1) built
+by ``make floorplan`` at the commit that the README gives for its figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Two-lane netlist
+     - One-lane netlist
    * - Standard cells after synthesis
-     - 9,295 um2
+     - 8,217 um2
    * - SRAMs
-     - 10,119 um2
+     - 8,714 um2
    * - Die
-     - 279.72 x 139.86 um
+     - 261.36 x 130.68 um (34,155 um2)
    * - Core
-     - 275.40 x 135.54 um, 2.16 um inside the die on every side
+     - 257.04 x 126.36 um, 2.16 um inside the die on every side
    * - Utilization (cells and SRAMs over the core)
-     - 52.0%
+     - 52.1%
 
 Outline
 -------
 
 The core must hold the cells and the SRAMs at 52% utilization, so its area
-is (9,295 + 10,119) / 0.52 = 37,334 um2. The die is exactly twice as wide as
+is (8,217 + 8,714) / 0.52 = 32,560 um2. The die is exactly twice as wide as
 it is high, and the core sits a margin m = 2.16 um (8 rows) inside it, so
 the core width is 2h + 2m for a core height h. Solving
-h (2h + 2m) = 37,334 um2 gives h = 135.55 um. The height is rounded to a
-whole number of row pairs (0.54 um), which keeps the M1 and M2 followpins
-symmetric, and comes to 135.54 um. The core is then 275.40 um wide, and the
-die 279.72 x 139.86 um.
+h (2h + 2m) = 32,560 um2 gives h = 126.51 um. The height is rounded down to
+a whole number of row pairs (0.54 um), which keeps the M1 and M2 followpins
+symmetric, and comes to 126.36 um. The core is then 257.04 um wide, and the
+die 261.36 x 130.68 um. The rounding leaves the utilization at 52.1%.
 
 The outline is frozen with the RTL. Until then, run the floorplan again
 after each synthesis and take the outline from its log.
@@ -68,71 +68,65 @@ each SRAM by its master and the unit instance that holds it.
      - fakeram_256x128
      - ``u_spectrogram``
      - MY
-     - (2.16, 53.47)
+     - (2.16, 44.30)
      - east
    * - CYC0
      - fakeram_256x128
      - ``g_lane[0].u_lane``
      - MY
-     - (41.94, 53.47)
+     - (46.85, 44.30)
      - east, the fence
-   * - CYC1
-     - fakeram_256x128
-     - ``g_lane[1].u_lane``
-     - R0
-     - (117.53, 53.47)
-     - west, the fence
    * - HIST
      - fakeram7_256x256
      - ``u_history``
      - MY
-     - (134.25, 53.47)
+     - (100.84, 44.30)
      - east
    * - MAT0
      - fakeram7_64x256
      - ``u_correlation``
      - R0
-     - (244.31, 90.72)
+     - (225.95, 81.55)
      - west
    * - MAT1
      - fakeram7_64x256
      - ``u_correlation``
      - R0
-     - (244.31, 43.92)
+     - (225.95, 34.75)
      - west
 
-CYC1 and HIST abut, because neither has pins on the shared edge. MAT0 and
-MAT1 abut in the same way, and their stack ends 41.8 um above the core's
-bottom edge.
+MAT0 and MAT1 abut, because neither has pins on the shared edge, and their
+stack ends 32.6 um above the core's bottom edge.
 
 Each pin edge needs a channel of at least 12 um for the read-data and
 write-data registers and for the hold buffers that the SRAM inputs need
 (50 ps at every corner). The width that the north row leaves after the
-macros and the fence is 99.9 um. It is shared between the channel in front
-of SPG and the one between HIST and the MAT stack in proportion to the area
-of the unit that each serves: the spectrogram (875 um2) gets 23.1 um and the
-correlation unit (2,913 um2) gets 76.8 um. The script stops if either channel
-falls below 12 um, or below 24 um for the channel that two pin edges face.
-A three-lane netlist is refused: its seven SRAMs need their own plan.
+macros, the fence and its two 5 um gaps is 119.9 um. It is shared between
+the channel in front of SPG and the one between HIST and the MAT stack in
+proportion to the area of the unit that each serves, which gives 28.0 um
+and 91.9 um. The script stops if either channel falls below 12 um, or below
+24 um for the channel that two pin edges face. The script also draws the
+two-lane plan, with CYC1 unrotated on the far side of the fence, and refuses
+a netlist with three lanes, whose seven SRAMs need a plan of their own.
 
 Lane fence
 ----------
 
-``u_regfile`` and every ``g_lane[*].u_lane`` are placed in one exclusive
-region between CYC0 and CYC1. The region spans the height of the lane SRAMs
-(84 um) and stops 5 um short of each CYC pin edge, so that hold, repair and
-clock buffers, which join no group, have rows next to the SRAM pins outside
-it.
+``u_regfile`` and ``g_lane[0].u_lane`` are placed in one exclusive region
+between CYC0 and HIST. The region spans the height of the SRAMs (84 um) and
+stops 5 um short of the CYC0 pin edge, and 5 um short of HIST, so that hold,
+repair and clock buffers, which join no group, have rows next to the SRAM
+pins outside it.
 
 The region must stay at or below 70% density after scan flops, repair and
 buffers have grown its cells. Scan flops add up to 13% of the area where a
 sixth of the cells are flops, and repair adds up to 24% more by routing, so
-the cells are taken to grow by 1.13 x 1.24 = 1.4. With 2,050 um2 of
-synthesized cells the region needs 2,050 x 1.4 / 0.70 = 4,101 um2, and at
-84 um high it is 48.9 um wide (4,105 um2). Its density after synthesis is
-49.9%. Buffers that later
-stages insert on the region's nets must be added to its group before each
-detailed placement, so that they count in its density.
+the cells are taken to grow by 1.13 x 1.24 = 1.4. With 1,145 um2 of
+synthesized cells the region needs 1,145 x 1.4 / 0.70 = 2,290 um2, and at
+84 um high it is 27.3 um wide (2,291 um2). Its density after synthesis is
+50.0%. Buffers that later stages insert on the region's nets are added to
+its group before each detailed placement, so that they count in its
+density.
 
 South strip
 -----------
@@ -249,7 +243,7 @@ Running the floorplan
 
 Run ``make floorplan`` from the project's root. It synthesizes first if the
 netlist is older than the RTL, the constraints or the flow settings. You can
-set ``LANES`` (default 2), ``THREADS`` (default 4) and ``FLOW_VARIANT``,
+set ``LANES`` (default 1), ``THREADS`` (default 4) and ``FLOW_VARIANT``,
 which names the build folder under ``build/`` (default ``ifd``).
 
 .. list-table::

@@ -4,9 +4,13 @@ include = "signoff/ifd.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage's database can be judged alone with -D odb=FILE
+[vars]
+odb = "build/ifd/6_final.odb"
+
 [files]
 synth = "build/ifd/1_synth.v"
-odb = "build/ifd/6_final.odb"
+odb = "$odb"
 gds = "build/ifd/6_final.gds"
 
 [[mode]]
@@ -39,6 +43,40 @@ reason = "chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Feed points
+# The chip feeds the M9 straps every 50 um, its bump pitch. Each point is
+# where an M9 strap of the rail crosses one of its M8 straps, as in the
+# placement estimate.
+sources.VDD = [
+  ["M9", 39.66, 39.66],
+  ["M9", 39.66, 89.66],
+  ["M9", 89.66, 39.66],
+  ["M9", 89.66, 89.66],
+  ["M9", 139.66, 39.66],
+  ["M9", 139.66, 89.66],
+  ["M9", 189.66, 39.66],
+  ["M9", 189.66, 89.66],
+  ["M9", 239.66, 39.66],
+  ["M9", 239.66, 89.66],
+]
+sources.VSS = [
+  ["M9", 14.66, 14.66],
+  ["M9", 14.66, 64.66],
+  ["M9", 14.66, 114.66],
+  ["M9", 64.66, 14.66],
+  ["M9", 64.66, 64.66],
+  ["M9", 64.66, 114.66],
+  ["M9", 114.66, 14.66],
+  ["M9", 114.66, 64.66],
+  ["M9", 114.66, 114.66],
+  ["M9", 164.66, 14.66],
+  ["M9", 164.66, 64.66],
+  ["M9", 164.66, 114.66],
+  ["M9", 214.66, 14.66],
+  ["M9", 214.66, 64.66],
+  ["M9", 214.66, 114.66],
+]
 
 # Scan ports in functional operation
 # With scan_en low they carry nothing, so they are timed against clk with a

@@ -1,0 +1,43 @@
+# Fill and final database
+
+source flow/scripts/libraries.tcl
+source flow/scripts/stage_common.tcl
+set build $::env(IFD_BUILD)
+set reports $build/reports
+set step_file $reports/6_final_steps.txt
+file delete {*}[glob -nocomplain $reports/6_final*]
+
+# Read the routed block
+read_corner_libraries {slow fast}
+read_db $build/$::env(IFD_ROUTED).odb
+set ::clock_tree_built 1
+read_sdc constraints/ifd_func.sdc
+
+# Fill the empty sites and connect every supply pin
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose -report_file_name $reports/6_final_check.rpt
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+report_slack extracted
+set file $reports/6_final_timing.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 1 > $file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_design_area >> $file
+write_path_list $reports/6_final_paths.txt 10
+report_flavours
+
+# Write the database, the DEF for streaming and the netlist
+write_db $build/6_final.odb
+write_def $::env(IFD_RESULTS)/6_final.def
+write_verilog $build/6_final.v
+puts "Wrote $build/6_final.odb"
+
+# Draw the routed block
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/6_final.png

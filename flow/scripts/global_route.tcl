@@ -1,0 +1,55 @@
+# Global routing
+
+source flow/scripts/libraries.tcl
+source flow/scripts/scan_common.tcl
+source flow/scripts/fence_group.tcl
+source flow/scripts/stage_common.tcl
+set build $::env(IFD_BUILD)
+set reports $build/reports
+set step_file $reports/5_1_grt_steps.txt
+file delete {*}[glob -nocomplain $reports/5_1_grt*]
+
+# Read the clock trees at the slow and fast corners
+read_corner_libraries {slow fast}
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/ifd_func.sdc
+unset_case_analysis [get_ports scan_en]
+find_strip
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* TIE*}
+
+# Route globally on M2 to M7, clocks from M4
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack routed
+
+# Repair on the routed wires
+# Repairs change the placement, so the routes of the touched nets are
+# redone incrementally around them.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+legalize
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
+estimate_parasitics -global_routing
+report_slack repaired
+
+# Report timing
+set file $reports/5_1_grt_timing.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 1 > $file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_design_area >> $file
+write_path_list $reports/5_1_grt_paths.txt 10
+report_flavours
+
+write_db $build/5_1_grt.odb
+write_guides $build/5_1_grt.guide
+puts "Wrote $build/5_1_grt.odb"
