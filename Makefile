@@ -24,7 +24,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds signoff scan-shift layout-report check-layout ir-estimate early \
         cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -71,9 +71,11 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/stage
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts.log flow/scripts/cts.tcl
 
 # Insertion delay, skew and port registers, one corner a session
-clock-report: $(BUILD)/4_cts.odb flow/scripts/clock_report.tcl
+STAGE ?= 4_cts
+
+clock-report: $(BUILD)/$(STAGE).odb flow/scripts/clock_report.tcl
 	for corner in slow fast; do \
-	  IFD_BUILD=$(BUILD) IFD_STAGE=$(or $(STAGE),4_cts) IFD_CORNER=$$corner \
+	  IFD_BUILD=$(BUILD) IFD_STAGE=$(STAGE) IFD_CORNER=$$corner \
 	    $(OPENROAD) -log $(BUILD)/clock_report_$$corner.log flow/scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -119,6 +121,24 @@ ir-estimate: $(BUILD)/3_place.odb
 # Constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ifd.toml --early $(BUILD)/3_place.odb -j $(THREADS)
+
+# Scan shift through every chain of the final netlist
+# The second run clocks clk 3 ns behind pclk, which only the lock-up latch
+# at the end of the pclk segment survives.
+scan-shift: $(BUILD)/6_final.odb
+	scripts/scan_shift.sh $(BUILD) $(BUILD)/6_final.odb
+	scripts/scan_shift.sh --clk-lag 3 --work $(BUILD)/scan_shift/6_final_lag $(BUILD) $(BUILD)/6_final.odb
+
+# Everything from a clean checkout to GDS, the full sign-off and the
+# project's own checks. Every check runs, and the target fails if any did.
+signoff:
+	$(MAKE) gds check-layout THREADS=$(THREADS)
+	status=0; \
+	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
+	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
+	$(MAKE) fourstate || status=1; \
+	signoff run signoff/ifd.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 # Reference model, cases and the testbench
 cases:

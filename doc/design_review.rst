@@ -85,7 +85,7 @@ First review
      - serious
      - The core reset is ORed into every gate enable, and the gates stay
        open through the clear.
-     - four-state simulation after reset (not yet run), ``resets``
+     - four-state simulation after reset (``make fourstate``), ``resets``
    * - DR-11
      - A framing error in the last frame after events have left.
      - serious
@@ -105,7 +105,8 @@ First review
      - serious
      - The fence stops about 5 um short of each CYC pin edge, and inserted
        buffers join its group.
-     - floorplan and placement checks (placement not yet run)
+     - floorplan checks, placement and ``make check-layout`` (fence at
+       53.5% after placement)
    * - DR-14
      - A ripple-in-block carry-skip adder has a false 40-bit path.
      - holds for the paper's form
@@ -116,17 +117,20 @@ First review
      - serious
      - The grid is designed for the density, SRAM clocks are gated, and the
        feed model is stated.
-     - IR estimate at placement (not yet run)
+     - IR estimate at placement (``make ir-estimate``): 7.1% on VDD and
+       4.7% on VSS at the default activity, over the 3% limit, so the row
+       stays open
    * - DR-16
      - Sizing by cell count could put seven SRAMs on a six-SRAM outline.
      - serious
      - LANES is settled at the first synthesis, before the outline.
-     - first-synthesis counts at one, two and three lanes (not yet run)
+     - first-synthesis counts at one, two and three lanes, recorded in
+       the runs
    * - DR-17
      - Scan-flop overhead was undercounted.
      - minor
      - Stage budgets are derived from 700 ps.
-     - placed timing report (not yet run)
+     - placed timing report, +13.4 ps setup slack at placement
 
 Second review
 -------------

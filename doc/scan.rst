@@ -120,6 +120,22 @@ than 10%, the ``pclk`` segment is not one run at one end of one chain behind
 the latch, a chain ends on a first stage, or a chain's end polarity differs
 from the chain list.
 
-Shift timing is not repaired at placement. Hold in the ``shift`` mode is
-repaired after the clock tree is built, when the skew between the trees is
-known.
+Shift timing is not repaired at placement. The SI paths are repaired for
+hold after the clock tree is built, with ``scan_en`` left free so that they
+are timed, and the ``shift`` mode is then judged by the sign-off timing.
+
+``scripts/scan_shift.sh`` flushes every chain of a database's netlist in
+Icarus Verilog 13, with the kit's cell models given a 50 ps clock-to-output
+delay and no other timing. It holds ``scan_mode`` and ``scan_en`` high,
+drives ``clk`` and ``pclk`` from one 10 ns tester clock, shifts a
+pseudo-random pattern into all eight chains, and checks each ``scan_out``
+for the length and polarity in the chain list, for unknown bits once the
+chain is full, and every cell's content at 16 points in time. With
+``--clk-lag 3`` it clocks ``clk`` 3 ns behind ``pclk``, which only the
+lock-up latch survives. ``make scan-shift`` runs it both ways on the final
+database.
+
+The simulation has no real delays, so it shows that the chains are
+connected, not that they meet hold. A swapped pair of cells escapes the 16
+comparisons with a chance of 1 in 65,536, and capture cycles are not
+simulated.

@@ -22,6 +22,27 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* TIE*}
 
+# Strengthen the SRAM clock gates
+# Each SRAM clock pin is the only load of its gate, at 25 fF with the wire
+# to the macro edge, and the tree builder leaves that net alone. ICGx1
+# drove it with up to 358 ps of slew against the 320 ps limit.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster $sram_gate_master
+      incr sram_gates
+      break
+    }
+  }
+}
+step_report "SRAM clock gates: $sram_gates set to ICGx4"
+
 # Build the trees
 # Strong LVT buffers on the M5 wire model keep the insertion delay near 300 ps.
 # Every SRAM sits behind its own clock gate, whose clock pin is an ordinary
@@ -55,21 +76,10 @@ report_slack hold
 legalize
 estimate_parasitics -placement
 report_slack final
-set_strip soft
-check_placement -verbose -report_file_name $reports/4_cts_check.rpt
-set_strip partial
-step_report "Placement: legal"
+check_legal 4_cts
 
 # Report timing
-set file $reports/4_cts_timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout capacitance slew} -digits 1 > $file
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_design_area >> $file
-write_path_list $reports/4_cts_paths.txt 10
-report_flavours
+report_stage 4_cts
 
 write_db $build/4_cts.odb
 puts "Wrote $build/4_cts.odb"

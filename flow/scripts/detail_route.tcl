@@ -14,9 +14,8 @@ set ::clock_tree_built 1
 read_sdc constraints/ifd_func.sdc
 
 # Route in detail on M2 to M7
-# The router takes its layers from the guides, which stop at M7.
-detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/5_2_route_antennas.rpt
 
 # Count what is left

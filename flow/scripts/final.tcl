@@ -1,6 +1,8 @@
 # Fill and final database
 
 source flow/scripts/libraries.tcl
+source flow/scripts/scan_common.tcl
+source flow/scripts/fence_group.tcl
 source flow/scripts/stage_common.tcl
 set build $::env(IFD_BUILD)
 set reports $build/reports
@@ -14,28 +16,22 @@ set ::clock_tree_built 1
 read_sdc constraints/ifd_func.sdc
 
 # Fill the empty sites and connect every supply pin
+find_strip
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
-check_placement -verbose -report_file_name $reports/6_final_check.rpt
-
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-report_slack extracted
-set file $reports/6_final_timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout capacitance slew} -digits 1 > $file
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_design_area >> $file
-write_path_list $reports/6_final_paths.txt 10
-report_flavours
+check_legal 6_final
 
 # Write the database, the DEF for streaming and the netlist
+# They are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $::env(IFD_RESULTS)/6_final.def
 write_verilog $build/6_final.v
 puts "Wrote $build/6_final.odb"
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+report_slack extracted
+report_stage 6_final
 
 # Draw the routed block
 set ::env(QT_QPA_PLATFORM) offscreen

@@ -40,15 +40,7 @@ estimate_parasitics -global_routing
 report_slack repaired
 
 # Report timing
-set file $reports/5_1_grt_timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout capacitance slew} -digits 1 > $file
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_design_area >> $file
-write_path_list $reports/5_1_grt_paths.txt 10
-report_flavours
+report_stage 5_1_grt
 
 write_db $build/5_1_grt.odb
 write_guides $build/5_1_grt.guide

@@ -114,6 +114,54 @@ foreach inst $port_flops {
   $inst setPlacementStatus PLACED
 }
 set_strip partial
+
+# Give every constant load its own tie cell
+# Synthesis leaves a few tie cells driving buffers at module outputs, and
+# one such net reaches 37 flops with a 510 ps slew. Repair does not buffer
+# constant nets, so each load gets a tie cell beside it and the buffers go.
+set tie_count 0
+set removed {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} {
+    continue
+  }
+  set tie_master [$inst getMaster]
+  set tie_pin [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  set queue [list [[$inst findITerm $tie_pin] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [signal_loads $net] {
+      set load_inst [$load getInst]
+      if {[is_buffer $load_inst]} {
+        lappend queue [[$load_inst findITerm Y] getNet]
+        lappend removed $load_inst
+        continue
+      }
+      set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count] 0 [$block getTopModule]]
+      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+      [$tie findITerm $tie_pin] connect $tie_net
+      $load disconnect
+      $load connect $tie_net
+      $tie setLocation {*}[$load_inst getLocation]
+      $tie setPlacementStatus PLACED
+    }
+  }
+  lappend removed $inst
+}
+foreach inst $removed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+global_connect
+step_report "Ties: $tie_count tie cells for [llength $removed] removed ties and buffers"
+
 estimate_parasitics -placement
 report_slack global
 
@@ -145,23 +193,10 @@ report_slack repaired
 legalize
 estimate_parasitics -placement
 report_slack final
-set_strip soft
-check_placement -verbose -report_file_name $reports/3_place_check.rpt
-set_strip partial
-step_report "Placement: legal"
+check_legal 3_place
 
 # Report timing
-set file $reports/3_place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout capacitance slew} -digits 1 > $file
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_design_area >> $file
-
-# List the worst paths by unit
-write_path_list $reports/3_place_paths.txt 10
-report_flavours
+report_stage 3_place
 
 write_db $build/3_place.odb
 puts "Wrote $build/3_place.odb"

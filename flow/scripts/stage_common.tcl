@@ -109,19 +109,41 @@ proc write_path_list {file_name count} {
   close $file
 }
 
-# Count cells by flavour
+# Count cells and their area by flavour
 proc report_flavours {} {
   set cells 0
   set slvt 0
+  set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
-  step_report [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+  step_report [format "Cells: %d, %.0f um2, SLVT %d (%.1f%%)" $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+}
+
+# Check the placement with the south strip's blockage made soft
+proc check_legal {stage} {
+  set_strip soft
+  check_placement -verbose -report_file_name $::reports/${stage}_check.rpt
+  set_strip partial
+  step_report "Placement: legal"
+}
+
+# Write a stage's timing report, its worst paths and its cell counts
+proc report_stage {stage} {
+  set file $::reports/${stage}_timing.rpt
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout capacitance slew} -digits 1 > $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $file
+  report_checks -path_delay min -scenes slow -group_path_count 5 -format end -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  write_path_list $::reports/${stage}_paths.txt 10
+  report_flavours
 }
