@@ -24,7 +24,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds signoff scan-shift layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds views signoff scan-shift layout-report check-layout ir-estimate early \
         cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -67,8 +67,10 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scrip
 # Clock trees, from the placement
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/stage_common.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/shift_hold.tcl \
+                    flow/scripts/stage_common.tcl constraints/ifd_shift.sdc
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts.log flow/scripts/cts.tcl
+	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts_shift.log flow/scripts/shift_hold.tcl
 
 # Insertion delay, skew and port registers, one corner a session
 STAGE ?= 4_cts
@@ -122,6 +124,15 @@ ir-estimate: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ifd.toml --early $(BUILD)/3_place.odb -j $(THREADS)
 
+# Hand-off views: LEF, netlist, SDC, and SPEF and Liberty at SS and FF
+views: $(BUILD)/6_final.odb flow/scripts/views.tcl
+	for corner in slow fast; do \
+	  IFD_BUILD=$(BUILD) IFD_CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/views/ifd.gds
+	cp flow/pin_order.txt $(BUILD)/views/
+
 # Scan shift through every chain of the final netlist
 # The second run clocks clk 3 ns behind pclk, which only the lock-up latch
 # at the end of the pclk segment survives.
@@ -132,7 +143,7 @@ scan-shift: $(BUILD)/6_final.odb
 # Everything from a clean checkout to GDS, the full sign-off and the
 # project's own checks. Every check runs, and the target fails if any did.
 signoff:
-	$(MAKE) gds check-layout THREADS=$(THREADS)
+	$(MAKE) gds views check-layout THREADS=$(THREADS)
 	status=0; \
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \

@@ -4,14 +4,15 @@ include = "signoff/ifd.limits.toml"
 design = "design.json"
 patience = 4
 
-# A stage's database can be judged alone with -D odb=FILE
+# Another build can be judged with -D odb=FILE -D gds=FILE
 [vars]
 odb = "build/ifd/6_final.odb"
+gds = "build/ifd/6_final.gds"
 
 [files]
 synth = "build/ifd/1_synth.v"
 odb = "$odb"
-gds = "build/ifd/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -86,3 +87,39 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# Scan lock-up latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lock-up latch on pclk at the end of the pclk scan segment, transparent while pclk is low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is released through its own two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset is released through its own two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req", "u_csr.core_ack", "u_csr.core_ready"]
+reason = "APB request into clk, and acknowledge and core-ready into pclk, each through ifd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_addr", "u_apb.apb_wdata", "u_apb.apb_write"]
+reason = "address, data and direction are held from the request until the acknowledge, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.core_rdata", "u_csr.core_slverr"]
+reason = "read data and error pass a bus synchronizer; the core registers them a clk cycle before it raises the acknowledge and holds them until the acknowledge falls, and the crossing bound of one clk period keeps them ahead of it, so every bit has settled when the synchronized acknowledge is seen"

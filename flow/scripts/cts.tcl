@@ -81,6 +81,6 @@ check_legal 4_cts
 # Report timing
 report_stage 4_cts
 
-write_db $build/4_cts.odb
-puts "Wrote $build/4_cts.odb"
+write_db $build/4_1_cts.odb
+puts "Wrote $build/4_1_cts.odb"
 

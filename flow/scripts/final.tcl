@@ -15,11 +15,19 @@ read_db $build/$::env(IFD_ROUTED).odb
 set ::clock_tree_built 1
 read_sdc constraints/ifd_func.sdc
 
-# Fill the empty sites and connect every supply pin
+# Take the south strip's blockage out
+# It only guided placement. Left in, the fill skips the strip, whose rows
+# then break the wells between taps, and check_placement fails every cell
+# there (DPL-0004).
 find_strip
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set_strip none
+
+# Fill the empty sites and connect every supply pin
+# Each flavour's cells take fillers of their own implant.
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 global_connect
-check_legal 6_final
+check_placement -verbose -report_file_name $reports/6_final_check.rpt
+step_report "Placement: legal"
 
 # Write the database, the DEF for streaming and the netlist
 # They are written before extraction, which drops the router's patches.
