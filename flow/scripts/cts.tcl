@@ -22,26 +22,44 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* TIE*}
 
-# Strengthen the SRAM clock gates
+# Strengthen the SRAM clock gates and put them at the clock pins
 # Each SRAM clock pin is the only load of its gate, at 25 fF with the wire
 # to the macro edge, and the tree builder leaves that net alone. ICGx1
-# drove it with up to 358 ps of slew against the 320 ps limit.
+# drove it with up to 358 ps of slew against the 320 ps limit. The gate
+# moves to the pin and leaves the lane fence, because a larger gate swapped
+# in place inside the fence made the legalizer shift the whole placement
+# (HPWL up by 27%).
+set block [ord::get_db_block]
 set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set sram_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-      $inst swapMaster $sram_gate_master
-      incr sram_gates
-      break
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
     }
+    $inst swapMaster $sram_gate_master
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [$macro getBBox]
+    set width [$sram_gate_master getWidth]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMin] - $width - 200}]
+    } else {
+      set x [expr {[$macro_box xMax] + 200}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr sram_gates
+    break
   }
 }
-step_report "SRAM clock gates: $sram_gates set to ICGx4"
+step_report "SRAM clock gates: $sram_gates set to ICGx4 beside their SRAM clock pins"
 
 # Build the trees
 # Strong LVT buffers on the M5 wire model keep the insertion delay near 300 ps.
