@@ -164,7 +164,8 @@ Second review
      - medium
      - The ``pclk`` segment sits at one end of its chain behind a lock-up
        latch.
-     - scan shift simulation (not yet run)
+     - scan shift simulation (``make scan-shift``), with ``clk`` 3 ns behind
+       ``pclk`` in its second run
    * - SR-4
      - An abandoned end record can be replaced, so software cannot tell
        which integration was abandoned.
