@@ -4,6 +4,7 @@ LANES ?= 1
 THREADS ?= 4
 FLOW_VARIANT ?= ifd
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 BUILD := $(CURDIR)/build/$(FLOW_VARIANT)
 ORFS_RESULTS := $(BUILD)/results/asap7/ifd/base
