@@ -118,49 +118,32 @@ set_strip partial
 # Give every constant load its own tie cell
 # Synthesis leaves a few tie cells driving buffers at module outputs, and
 # one such net reaches 37 flops with a 510 ps slew. Repair does not buffer
-# constant nets, so each load gets a tie cell beside it and the buffers go.
-set tie_count 0
-set removed {}
+# constant nets, so the buffers go and every load gets a tie beside it.
+# remove_buffers with no argument would strip every buffer, hence the guard.
+set tie_buffers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match TIE* $master]} {
     continue
   }
-  set tie_master [$inst getMaster]
-  set tie_pin [expr {[string match TIEHI* $master] ? "H" : "L"}]
-  set queue [list [[$inst findITerm $tie_pin] getNet]]
+  set queue [list [[$inst findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach load [signal_loads $net] {
       set load_inst [$load getInst]
       if {[is_buffer $load_inst]} {
+        lappend tie_buffers [$load_inst getName]
         lappend queue [[$load_inst findITerm Y] getNet]
-        lappend removed $load_inst
-        continue
       }
-      set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count] 0 [$block getTopModule]]
-      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
-      [$tie findITerm $tie_pin] connect $tie_net
-      $load disconnect
-      $load connect $tie_net
-      $tie setLocation {*}[$load_inst getLocation]
-      $tie setPlacementStatus PLACED
     }
   }
-  lappend removed $inst
 }
-foreach inst $removed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    $iterm disconnect
-    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  odb::dbInst_destroy $inst
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
 }
-global_connect
-step_report "Ties: $tie_count tie cells for [llength $removed] removed ties and buffers"
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+step_report "Ties: [llength $tie_buffers] buffers behind tie cells removed"
 
 estimate_parasitics -placement
 report_slack global
