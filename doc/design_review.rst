@@ -117,9 +117,9 @@ First review
      - serious
      - The grid is designed for the density, SRAM clocks are gated, and the
        feed model is stated.
-     - IR estimate at placement (``make ir-estimate``): 7.1% on VDD and
-       4.7% on VSS at the default activity, over the 3% limit, so the row
-       stays open
+     - sign-off ``ir`` on the routed block: 2.32% at the ``workload``
+       power of 44.3 mW. The placement estimate (``make ir-estimate``),
+       at the tool's default activity and 105 mW, read 7.1%
    * - DR-16
      - Sizing by cell count could put seven SRAMs on a six-SRAM outline.
      - serious

@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one flow run at one lane. Slack is at the slow corner for setup
+and at the fast corner for hold, with 5% OCV and 27 ps (setup) and 8 ps
+(hold) of uncertainty, from the stage's own report. Before the clock trees
+are built the clocks are ideal, so hold there means little. Overflow is the
+global router's total. Area is the standard-cell area without fill. The
+records named in the last column give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 10 9 9 9 9 8 8 10 17
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - place-1
+     - 6e21489
+     - placement
+     - -62.1
+     - -62.1
+     - -13.8 (ideal)
+     - 0
+     - n/a
+     - 60,229
+     - :doc:`place_scan_budget`
+   * - place-2
+     - f1b77b6
+     - placement
+     - +13.4
+     - 0
+     - -13.8 (ideal)
+     - not run
+     - n/a
+     - 60,229
+     - :doc:`place_scan_budget`
+   * - trial
+     - f1b77b6, 2f80429
+     - sign-off
+     - +9.1 (sign-off)
+     - 0
+     - -225.8 (shift, SS)
+     - 0
+     - 1
+     - 68,758
+     - :doc:`first_route`
+   * - main-1
+     - 65b16a8
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 112
+     - n/a
+     - 71,731
+     - :doc:`grt_overflow`
+   * - main-2 place
+     - a4df311
+     - placement
+     - +13.4
+     - 0
+     - -13.8 (ideal)
+     - 0
+     - n/a
+     - 60,424
+     - :doc:`place_scan_budget`
+   * - main-2 cts
+     - a4df311
+     - clock trees and shift hold
+     - +2.5
+     - 0
+     - +9.4 (func), +19.5 (shift)
+     - n/a
+     - n/a
+     - 72,370
+     - :doc:`grt_overflow`
+   * - main-2 grt
+     - a4df311
+     - global route
+     - -0.2
+     - -0.2
+     - +10.0
+     - 0
+     - n/a
+     - 72,734
+     - :doc:`signoff_main`
+   * - main-2 route
+     - a4df311
+     - detailed route, fill, GDS
+     - -1.6 (sign-off)
+     - -2.6
+     - -1.1 (sign-off, FF)
+     - 0
+     - 1
+     - 72,734
+     - :doc:`signoff_main`
+
+The trial row combines the placement and clock tree of one commit with the
+routing stages of the next, in a scratch folder; no make target rebuilds
+it. Each main run is built by the Makefile's stages with ``THREADS=8`` at its
+commit. The placement figures come from the stage's own estimate with
+ideal clocks, and the sign-off figures from ``signoff run`` on the final
+database with extracted wires.
+
+The first synthesis, which settled the number of lanes, is recorded in
+:doc:`synth_lanes`.
