@@ -6,7 +6,11 @@ a cyclic-feature lane and the spatial correlation matrix of the four
 antennas, classifies the 64 sub-bands against a 16-entry class table at the
 end of each integration, and sends events, end-of-integration records and
 dumps on a 128-bit stream. It is one flat ASAP7 block with five SRAMs, a
-1.125 GHz core clock (`clk`) and a 200 MHz APB clock (`pclk`). The
+1.125 GHz core clock (`clk`) and a 200 MHz APB clock (`pclk`). The block
+is built with one cyclic-feature lane (`LANES` = 1), the value whose cell
+count comes nearest the specification's estimate of 50,000, so it has the
+five SRAMs SPG, CYC0, HIST, MAT0 and MAT1 rather than six (see
+[runs/synth_lanes.rst](runs/synth_lanes.rst)). The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
@@ -56,8 +60,8 @@ SIGNOFF OPEN until they are fixed.
 ## Building and testing
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. CI runs it on a clean checkout. It takes about 16 minutes on
-eight threads.
+`make ci`. CI runs it on a clean checkout, where it took 952 s at the
+default four threads.
 
 | Target | What it does |
 | --- | --- |
