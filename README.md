@@ -120,9 +120,11 @@ folder outside the checkout if you want the results to survive it.
   `u_correlation` by under 15 ps at FF, and one M4 spacing marker where
   MAT0 and MAT1 abut.
 - **RTL freeze** is not declared yet, so the outline is not frozen either.
-- **Hand-off views.** `make views` writes LEF, netlist, SDC, and SPEF and
-  Liberty at SS and FF, one corner a session. It has not been run on the
-  final database yet.
+- **Hand-off views.** `make views` writes LEF, netlist, SDC, GDS, the pin
+  order, and SPEF and Liberty at SS and FF, one corner a session. It ran on
+  the main-2 database, but the views have not been read back by a top
+  level. ASAP7 has one set of extraction rules, so both SPEF files are
+  equal, and they are views of a block that is not signed off.
 - **Review finding DR-14.** The adder depth was read at synthesis; the
   placed comparison of adder forms has not been run.
 - **Scan.** The shift simulation has no real delays and simulates no
