@@ -150,14 +150,18 @@ Second review
      - serious
      - TABLE_COMMIT is acknowledged at once with a pending status bit, and a
        CLASS write while it is pending ends with ``pslverr``.
-     - ``table``
+     - ``table``: at k = 0 the stream stops after bin 200 of a last frame
+       for four frame times, and the commit completes within the APB wait
+       bound
    * - SR-2
      - A dump request in the classifier drain reads matrices that the next
        integration is already writing.
      - serious
      - The request is sampled when an integration's last bin is accepted.
        A later request waits for the next integration's end.
-     - ``dump``
+     - ``dump``: requests that reach the core about 7, 10 and 19 cycles
+       into the drain, with the next integration running, each dump
+       checked whole
    * - SR-3
      - The scan chain crosses from ``pclk`` to ``clk`` flops, and chip-level
        skew between the two clock ports in shift can lose a bit.
@@ -172,18 +176,24 @@ Second review
      - serious
      - An abandoned record is never replaced. No integration starts until
        it has been sent, and the frames skipped meanwhile are counted.
-     - ``framing``, ``backpressure``
+     - ``framing``, ``backpressure``: at k = 0 the events leave, TLAST
+       comes on bin 300 with ``evt_tready`` low, and three frames arrive.
+       They are skipped and counted, and the record names the abandoned
+       integration
    * - SR-5
      - After ``presetn`` alone, a held acknowledge completes a different
        access.
      - serious
      - The core never holds an acknowledge, and after its reset the APB
        side waits for the acknowledge to be low before a new access.
-     - ``resets``
+     - ``resets``: ``presetn`` during a commit while a table copy waits
+       in a stopped last frame, then k written and read back
    * - SR-6
      - An abandoned integration in its last frame leaves a history slot
        mixed from two integrations that still counts as valid.
      - medium
      - Each slot has a valid bit, cleared at the slot's first write and set
        at a clean end. The dump header carries all sixteen.
-     - ``framing``
+     - ``framing``: sixteen clean integrations, the next abandoned at bin
+       300 of its last frame with the pointer at slot 0, then a dump whose
+       header shows that slot invalid

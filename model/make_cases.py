@@ -444,9 +444,9 @@ def build_table(case):
     for index in range(3, 6):
         case.send(frames[index])
 
-    case.note("stream stops inside a last frame")
-    case.part(frames[6], 300)
-    case.idle(200)
+    case.note("stream stops after bin 200 of a last frame for four frame times")
+    case.part(frames[6], 201)
+    case.idle(4 * BINS)
     for index, word in enumerate(third):
         case.write(ADDR_CLASS_BASE + 4 * index, word)
     case.write(ADDR_CONTROL, TABLE_COMMIT)
@@ -458,7 +458,7 @@ def build_table(case):
     case.read(ADDR_GENERATION)
     case.wait()
     case.note("stream resumes")
-    case.rest_of(frames[6], 300)
+    case.rest_of(frames[6], 201)
     case.send(frames[7])
     case.idle(400)
     case.read(ADDR_GENERATION)
@@ -537,6 +537,22 @@ def build_dump(case):
     case.write(ADDR_CONTROL, DUMP)
     case.idle(600)
     case.send(frames[6])
+    case.idle(1000)
+
+    # Queue one request four beats before bin 511 and one eight beats after
+    # it. With the APB delay they land near either end of the drain up to the
+    # end record, while the next integration already runs.
+    case.note("dump requested early in the classifier drain")
+    case.part(frames[1], BINS - 4)
+    case.write(ADDR_CONTROL, DUMP)
+    case.rest_of(frames[1], BINS - 4)
+    case.send(frames[2])
+    case.idle(1000)
+    case.note("dump requested late in the classifier drain")
+    case.send(frames[4])
+    case.part(frames[5], 8)
+    case.write(ADDR_CONTROL, DUMP)
+    case.rest_of(frames[5], 8)
     case.done(0x1000)
 
 
@@ -713,6 +729,38 @@ def build_backpressure(case):
     case.send(busy[1])
     case.send(busy[2])
     case.idle(300)
+
+    # The events of the abandoned integration have left before evt_tready
+    # falls, so only its end record is held while the frames arrive.
+    case.note("abandoned record held by evt_tready while frames keep arriving")
+    case.part(busy[3], 300)
+    case.idle(100)
+    case.ready(3)
+    case.beat(1, case.frames[busy[3]][300])
+    case.send(quiet[0])
+    case.send(busy[4])
+    case.send(quiet[1])
+    case.idle(200)
+    for address in (ADDR_STATUS, ADDR_INTEGRATIONS, ADDR_RECORDS_REPLACED, ADDR_FRAMES_SKIPPED):
+        case.read(address)
+    case.wait()
+    case.ready(0)
+    case.idle(300)
+    case.note("the next frame starts an integration")
+    case.send(busy[5])
+    case.idle(300)
+
+    # With its events still queued, the abandoned record waits in its own
+    # register, where a newer end record could replace it.
+    case.note("the same with the events of the abandoned integration held")
+    case.ready(3)
+    case.part(busy[0], 300)
+    case.beat(1, case.frames[busy[0]][300])
+    case.send(quiet[0])
+    case.send(busy[1])
+    case.idle(200)
+    case.ready(0)
+    case.idle(300)
     for address in (ADDR_INTEGRATIONS, ADDR_EVENTS_DROPPED, ADDR_RECORDS_REPLACED, ADDR_FRAMES_SKIPPED,
                     ADDR_FRAMING_ERRORS):
         case.read(address)
@@ -797,6 +845,27 @@ def build_resets(case):
     case.idle(300)
     case.read(ADDR_INTEGRATIONS)
     case.read(ADDR_HISTORY)
+    case.wait()
+
+    # Resume the stream while the accesses after the APB reset still run, so
+    # that the copy point falls among them. The abandoned access repeats the
+    # pending commit, and it lands at least 37 cycles before the copy.
+    case.note("presetn while a table copy waits in a stopped last frame")
+    case.part(frames[3], 451)
+    case.idle(200)
+    case.write(ADDR_CONTROL, TABLE_COMMIT)
+    case.wait()
+    case.read(ADDR_STATUS)
+    case.wait()
+    case.apb_reset(10)
+    case.write(ADDR_CONTROL, TABLE_COMMIT)
+    case.write(ADDR_INTEGRATION, 5)
+    case.read(ADDR_INTEGRATION)
+    case.idle(120)
+    case.rest_of(frames[3], 451)
+    case.idle(300)
+    for address in (ADDR_GENERATION, ADDR_STATUS, ADDR_INTEGRATION):
+        case.read(address)
     case.wait()
 
     case.note("test mode, each reset straight from its pin")
