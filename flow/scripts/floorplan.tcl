@@ -153,9 +153,12 @@ if {$lane_count == 2} {
 place_sram $hist $x MY
 
 # Stack MAT0 and MAT1 on the east edge
+# MAT0's lowest pin (rd_out[0] on M4) sits 48 nm above its bottom edge, and
+# the M4 obstruction under it is wide metal, which needs 72 nm. MAT1 is
+# therefore placed one M4 pitch lower, which keeps its pins on the tracks.
 set x [expr {$core_right - $mat_width}]
 set y [place_sram [lindex $mat 0] $x R0]
-set y [expr {$y - [height_of [lindex $mat 1]]}]
+set y [expr {$y - [height_of [lindex $mat 1]] - 0.048}]
 place_macro -macro_name [[lindex $mat 1] getName] -location [list $x $y] -orientation R0
 
 # Fence the register file and the lanes
