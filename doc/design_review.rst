@@ -111,7 +111,10 @@ First review
      - A ripple-in-block carry-skip adder has a false 40-bit path.
      - holds for the paper's form
      - ``ifd_acc_adder`` follows the paper's look-ahead block form.
-     - adder depth at synthesis, placed comparison (not yet run)
+     - adder depth at synthesis, and a placed comparison with the
+       synthesis default (run dr14): the paper's form has the better worst
+       adder path (+67.4 against +57.6 ps) and power (94.1 against
+       94.6 mW), so it stays
    * - DR-15
      - Static IR drop near 3% at the planned power density.
      - serious

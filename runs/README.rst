@@ -111,4 +111,5 @@ ideal clocks, and the sign-off figures from ``signoff run`` on the final
 database with extracted wires.
 
 The first synthesis, which settled the number of lanes, is recorded in
-:doc:`synth_lanes`.
+:doc:`synth_lanes`, and the placed comparison of the two accumulator adder
+forms (run dr14) in :doc:`adder_forms`.
