@@ -25,7 +25,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report grt route final gds views signoff scan-shift layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report grt route eco final gds views signoff scan-shift layout-report check-layout ir-estimate early \
         cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -74,11 +74,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/shift
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts_shift.log flow/scripts/shift_hold.tcl
 
 # Insertion delay, skew and port registers, one corner a session
+# The final stage is read with the parasitics of the last sign-off run.
 STAGE ?= 4_cts
+SIGNOFF_SPEF ?= $(CURDIR)/build/signoff/ifd/parasitics
 
 clock-report: $(BUILD)/$(STAGE).odb flow/scripts/clock_report.tcl
 	for corner in slow fast; do \
-	  IFD_BUILD=$(BUILD) IFD_STAGE=$(STAGE) IFD_CORNER=$$corner \
+	  IFD_BUILD=$(BUILD) IFD_STAGE=$(STAGE) IFD_CORNER=$$corner IFD_SPEF=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) -log $(BUILD)/clock_report_$$corner.log flow/scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -93,11 +95,25 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/5_2_route.log flow/scripts/detail_route.tcl
 
+# ECO on the routed block, on sign-off's parasitics of its routes
+ECO_PARASITICS := $(BUILD)/eco_parasitics/parasitics
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(ECO_PARASITICS)/SS.spef: $(BUILD)/5_2_route.odb
+	signoff run signoff/ifd.toml --only parasitics -D odb=$< --out $(BUILD)/eco_parasitics -j $(THREADS)
+	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_PARASITICS)/SS.spef flow/scripts/eco.tcl \
+                      flow/scripts/stage_common.tcl
+	IFD_BUILD=$(BUILD) IFD_PARASITICS=$(ECO_PARASITICS) \
+	  $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/scripts/eco.tcl
+
 # Fill, final database and GDS
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/scripts/final.tcl
-	IFD_BUILD=$(BUILD) IFD_ROUTED=5_2_route IFD_RESULTS=$(ORFS_RESULTS) \
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/scripts/final.tcl
+	IFD_BUILD=$(BUILD) IFD_ROUTED=5_3_eco IFD_RESULTS=$(ORFS_RESULTS) \
 	  $(OPENROAD) -log $(BUILD)/6_final.log flow/scripts/final.tcl
 
 # The fakeram macros have no layout, only their LEF abstracts.
@@ -128,7 +144,7 @@ early: $(BUILD)/3_place.odb
 # Hand-off views: LEF, netlist, SDC, and SPEF and Liberty at SS and FF
 views: $(BUILD)/6_final.odb flow/scripts/views.tcl
 	for corner in slow fast; do \
-	  IFD_BUILD=$(BUILD) IFD_CORNER=$$corner \
+	  IFD_BUILD=$(BUILD) IFD_CORNER=$$corner IFD_SPEF=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) -log $(BUILD)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/ifd.gds
@@ -143,13 +159,16 @@ scan-shift: $(BUILD)/6_final.odb
 
 # Everything from a clean checkout to GDS, the full sign-off and the
 # project's own checks. Every check runs, and the target fails if any did.
+# The views and the final clock report read sign-off's parasitics, so they
+# follow the sign-off run.
 signoff:
-	$(MAKE) gds views check-layout THREADS=$(THREADS)
+	$(MAKE) gds check-layout THREADS=$(THREADS)
 	status=0; \
+	signoff run signoff/ifd.toml -j $(THREADS) || status=1; \
+	$(MAKE) views THREADS=$(THREADS) || status=1; \
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \
-	signoff run signoff/ifd.toml -j $(THREADS) || status=1; \
 	exit $$status
 
 # Reference model, cases and the testbench

@@ -92,11 +92,15 @@ each SRAM by its master and the unit instance that holds it.
      - fakeram7_64x256
      - ``u_correlation``
      - R0
-     - (225.95, 34.75)
+     - (225.95, 34.70)
      - west
 
-MAT0 and MAT1 abut, because neither has pins on the shared edge, and their
-stack ends 32.6 um above the core's bottom edge.
+MAT1 sits 48 nm (one M4 pitch) below MAT0. MAT0's lowest pin, ``rd_out[0]``
+on M4, lies 48 nm above its bottom edge, and the whole-macro M4 obstruction
+of MAT1 counts as wide metal, which needs 72 nm of spacing. Abutted, the two
+left one M4 spacing marker that no routing could clear. The gap keeps
+MAT1's pins on the M4 tracks, and it is too narrow for a row, so no cell is
+placed in it. The stack ends 32.6 um above the core's bottom edge.
 
 Each pin edge needs a channel of at least 12 um for the read-data and
 write-data registers and for the hold buffers that the SRAM inputs need

@@ -17,7 +17,7 @@ read_sdc constraints/ifd_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  read_spef $::env(IFD_SPEF)/[dict get {slow SS fast FF} $corner].spef
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
@@ -32,24 +32,25 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach inst [port_registers $bterm] {
-    dict set port_pins [string map {\\ {}} [$inst getName]] [$bterm getName]
+    dict set port_pins [$inst getName] [$bterm getName]
   }
 }
 
 # Report insertion delay, spread and the port registers against the mean
-# The port budgets count from the mean arrival over all registers of the
-# clock, so each port register is compared with that mean.
+# Arrivals are the port budgets' own measure, from the helper that the SDC
+# sources: the midpoint of the early and late latency of each register,
+# macros left out, and the mean over them.
 set file [open $build/reports/${stage}_clock_$corner.txt w]
 puts $file [format "%-6s %-6s %7s %8s %8s %8s %9s" clock corner sinks min_ps mean_ps max_ps spread_ps]
 set period_ps [dict create clk 888.889 pclk 5000.0]
 set port_lines {}
 set macro_lines {}
+set latencies [::clock_arrival::latencies]
 foreach clock {clk pclk} {
   set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set instance [get_property $pin full_name]
-    regsub {/[^/]+$} [string map {\\ {}} $instance] {} instance
-    dict set arrivals $instance [get_property $pin arrival_max_rise]
+  dict for {pin corners} [dict get $latencies $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals [[$iterm getInst] getName] [expr {1e12 * [dict get $corners $corner]}]
   }
   set values [dict values $arrivals]
   if {![llength $values]} {
@@ -57,7 +58,7 @@ foreach clock {clk pclk} {
   }
   set minimum [tcl::mathfunc::min {*}$values]
   set maximum [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set mean [mean_clock_arrival $clock]
   puts $file [format "%-6s %-6s %7d %8.1f %8.1f %8.1f %9.1f" $clock $corner [llength $values] \
     $minimum $mean $maximum [expr {$maximum - $minimum}]]
 
@@ -82,7 +83,7 @@ foreach clock {clk pclk} {
 
   # SRAM clock pins
   dict for {name arrival} $arrivals {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set inst [$block findInst $name]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       lappend macro_lines [format "%-6s %-6s SRAM %-40s %7.1f ps, %+7.1f from the mean" \
         $clock $corner $name $arrival [expr {$arrival - $mean}]]

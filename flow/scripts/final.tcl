@@ -30,16 +30,15 @@ check_placement -verbose -report_file_name $reports/6_final_check.rpt
 step_report "Placement: legal"
 
 # Write the database, the DEF for streaming and the netlist
-# They are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $::env(IFD_RESULTS)/6_final.def
 write_verilog $build/6_final.v
 puts "Wrote $build/6_final.odb"
 
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-report_slack extracted
-report_stage 6_final
+# Count the cells
+# Timing of the final block comes from sign-off, whose parasitics differ
+# from an extraction in this two-corner session by up to 80 ps.
+report_flavours
 
 # Draw the routed block
 set ::env(QT_QPA_PLATFORM) offscreen

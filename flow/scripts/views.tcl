@@ -26,8 +26,11 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/ifd_func.sdc
 }
 
-# Extract the wires and write the corner's parasitics and timing model
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $views/ifd_$corner.spef
+# Read sign-off's parasitics and write the corner's timing model
+# OpenRCX run here, without via resistance in the technology, gave clock
+# arrivals 90 ps short of sign-off's, so the views take sign-off's SPEF.
+set spef $::env(IFD_SPEF)/[dict get {slow SS fast FF} $corner].spef
+read_spef $spef
+file copy -force $spef $views/ifd_$corner.spef
 write_timing_model -library_name ifd_$corner -cell_name ifd $views/ifd_$corner.lib
 puts "Wrote the $corner views to $views"

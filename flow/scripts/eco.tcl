@@ -1,0 +1,218 @@
+# Timing and clock ECO on the routed block
+
+source flow/scripts/libraries.tcl
+source flow/scripts/scan_common.tcl
+source flow/scripts/fence_group.tcl
+source flow/scripts/stage_common.tcl
+set build $::env(IFD_BUILD)
+set reports $build/reports
+set step_file $reports/5_3_eco_steps.txt
+file delete {*}[glob -nocomplain $reports/5_3_eco*]
+
+# Read the routed block with sign-off's parasitics
+# Extraction in a session with both corners loaded read 80 ps better setup
+# and 47 ps worse hold than sign-off on the same routes, whereas sign-off's
+# SPEF, read for each corner, gives its slack to the picosecond.
+read_corner_libraries {slow fast}
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/ifd_func.sdc
+find_strip
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* TIE*}
+read_spef -corner slow $::env(IFD_PARASITICS)/SS.spef
+read_spef -corner fast $::env(IFD_PARASITICS)/FF.spef
+report_slack routed
+set block [ord::get_db_block]
+
+# Record every cell and net as routed
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Follow every change from here in the global routes
+global_route -start_incremental
+
+# Trace a clock net back to the gate or port at the head of its branch
+proc clock_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_inverter $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc micron_distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# Collect the clk leaves with their root and the mean arrival of their sinks
+# Arrivals are the port budgets' own measure from the SDC's helper, the
+# midpoint of the early and late latency at the slow corner.
+set register_arrivals [dict create]
+set leaf_arrivals [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set arrival [expr {1e12 * [dict get $corners slow]}]
+  dict set register_arrivals [$iterm getInst] $arrival
+  dict lappend leaf_arrivals [$iterm getNet] $arrival
+}
+set leaves [dict create]
+dict for {net arrivals} $leaf_arrivals {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  dict set leaves $net [list [$driver getInst] [clock_root $net] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# Move late port registers to a nearby leaf
+# The tree builder can cluster a port register with sinks 100 um away, so
+# that a long leaf wire makes it late against the mean arrival that the port
+# budgets count from. Such a register moves to the nearest leaf of the same
+# branch whose sinks arrive close to the mean, if one lies within 40 um.
+set mean [mean_clock_arrival clk slow]
+set limit [expr {0.05 * 888.889}]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+    lappend port_registers {*}[port_registers $bterm]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set worst 0.0
+foreach inst $port_registers {
+  if {[dict exists $register_arrivals $inst]} {
+    set worst [expr {max($worst, abs([dict get $register_arrivals $inst] - $mean))}]
+  }
+}
+step_report [format "Port registers: %d, worst %.1f ps from the mean of %.1f ps (limit %.1f ps)" \
+  [llength $port_registers] $worst $mean $limit]
+foreach inst $port_registers {
+  if {![dict exists $register_arrivals $inst]} {
+    continue
+  }
+  set offset [expr {[dict get $register_arrivals $inst] - $mean}]
+  if {abs($offset) < 0.85 * $limit} {
+    continue
+  }
+  set old_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $old_net]
+  set best {}
+  dict for {net leaf} $leaves {
+    lassign $leaf buffer leaf_root arrival sinks
+    if {$net eq $old_net || $leaf_root ne $root || $sinks > 24 || abs($arrival - $mean) > 0.3 * $limit} {
+      continue
+    }
+    set distance [micron_distance $buffer $inst]
+    if {$distance < 40.0 && ($best eq {} || $distance < [lindex $best 1])} {
+      set best [list $net $distance $arrival]
+    }
+  }
+  if {$best eq {}} {
+    step_report [format "Port register %s %+.1f ps from the mean, no leaf found" [$inst getName] $offset]
+    continue
+  }
+  lassign $best net distance arrival
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $net
+  step_report [format "Port register %s %+.1f ps from the mean, moved from %s to %s (%.1f um, sinks %+.1f ps)" \
+    [$inst getName] $offset [$old_net getName] [$net getName] $distance [expr {$arrival - $mean}]]
+}
+
+# Repair slew, setup and hold on the extracted wires
+# The margins cover the step from this extraction to sign-off's. Hold
+# repair runs last and may not take setup slack below the setup margin.
+repair_design -slew_margin 15 -cap_margin 10
+report_slack design
+repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
+report_slack setup
+repair_timing -hold -hold_margin 6 -setup_margin 2 -max_buffer_percent 2
+report_slack hold
+
+# Legalize only what changed
+# The cells that kept their master and place are locked, so that only new
+# and resized cells move and the routing of the rest stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+step_report [join_lane_fence]
+set_strip soft
+detailed_placement
+set_strip partial
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_legal 5_3_eco
+
+# Count the changes and drop the wires of every net they touch
+set changed_cells 0
+set dirty {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend dirty [$iterm getNet]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net])} {
+    lappend dirty $net
+  }
+}
+set dirty [lsort -unique $dirty]
+foreach net $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+step_report "ECO: $changed_cells cells new, resized or moved, [llength $dirty] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# Route the changed nets in detail
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_3_eco_antennas.rpt
+set violations 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $reports/5_3_eco_drc.rpt]]
+}
+step_report "Detailed route: $violations violations"
+
+# Report timing on the old wires and the new estimates
+report_stage 5_3_eco
+
+write_db $build/5_3_eco.odb
+puts "Wrote $build/5_3_eco.odb"
