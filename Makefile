@@ -160,11 +160,13 @@ scan-shift: $(BUILD)/6_final.odb
 # Everything from a clean checkout to GDS, the full sign-off and the
 # project's own checks. Every check runs, and the target fails if any did.
 # The views and the final clock report read sign-off's parasitics, so they
-# follow the sign-off run.
+# follow the sign-off run. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds check-layout THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/ifd.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views THREADS=$(THREADS) || status=1; \
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
