@@ -91,10 +91,20 @@ dict for {net arrivals} $leaf_arrivals {
 # Move late port registers to a nearby leaf
 # The tree builder can cluster a port register with sinks 100 um away, so
 # that a long leaf wire makes it late against the mean arrival that the port
-# budgets count from. Such a register moves to the nearest leaf of the same
-# branch whose sinks arrive close to the mean, if one lies within 40 um.
+# budgets count from, and its clock pin slow. Such a register moves to the
+# nearest leaf of the same branch whose sinks arrive close to the mean, if
+# one lies within 40 um. A register with a slow clock pin and no leaf near
+# gets a leaf buffer of its own beside it, which costs about 25 ps of
+# arrival.
 set mean [mean_clock_arrival clk slow]
+set clock_slew_limit 55.0
+set clock_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_slews [[sta::sta_to_db_pin $pin] getInst] [get_property $pin slew_max]
+}
 set limit [expr {0.05 * 888.889}]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set eco_buffers 0
 set port_registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
@@ -115,41 +125,94 @@ foreach inst $port_registers {
     continue
   }
   set offset [expr {[dict get $register_arrivals $inst] - $mean}]
-  if {abs($offset) < 0.85 * $limit} {
+  set slew [dict get $clock_slews $inst]
+  if {abs($offset) < 0.85 * $limit && $slew < $clock_slew_limit} {
     continue
   }
   set old_net [[$inst findITerm CLK] getNet]
   set root [clock_root $old_net]
   set best {}
+  set nearest {}
   dict for {net leaf} $leaves {
     lassign $leaf buffer leaf_root arrival sinks
-    if {$net eq $old_net || $leaf_root ne $root || $sinks > 24 || abs($arrival - $mean) > 0.3 * $limit} {
+    if {$net eq $old_net || $leaf_root ne $root} {
       continue
     }
     set distance [micron_distance $buffer $inst]
-    if {$distance < 40.0 && ($best eq {} || $distance < [lindex $best 1])} {
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $sinks [expr {$arrival - $mean}] [$net getName]]
+    }
+    if {$sinks <= 40 && abs($arrival - $mean) <= 0.5 * $limit && $distance < 40.0
+        && ($best eq {} || $distance < [lindex $best 1])} {
       set best [list $net $distance $arrival]
     }
   }
+  if {$best eq {} && $slew >= $clock_slew_limit && $offset + 25.0 < 0.85 * $limit} {
+    set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
+    set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, no leaf near (nearest %s), given its own %s" \
+      [$inst getName] $offset $slew $nearest [$leaf_master getName]]
+    continue
+  }
   if {$best eq {}} {
-    step_report [format "Port register %s %+.1f ps from the mean, no leaf found" [$inst getName] $offset]
+    step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, no leaf found (nearest %s)" \
+      [$inst getName] $offset $slew $nearest]
     continue
   }
   lassign $best net distance arrival
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $net
-  step_report [format "Port register %s %+.1f ps from the mean, moved from %s to %s (%.1f um, sinks %+.1f ps)" \
-    [$inst getName] $offset [$old_net getName] [$net getName] $distance [expr {$arrival - $mean}]]
+  step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, moved from %s to %s (%.1f um, sinks %+.1f ps)" \
+    [$inst getName] $offset $slew [$old_net getName] [$net getName] $distance [expr {$arrival - $mean}]]
+}
+
+# Upsize the drivers of slow clock pins
+# Clock pins must switch within 60 ps at the typical corner. On these
+# wire-bound leaves the typical figure is about 90% of the slow one, so a
+# leaf whose pins pass 55 ps at the slow corner gets a stronger driver.
+set stronger {BUF BUFx16f_ASAP7_75t_L ICG ICGx4_ASAP7_75t_L}
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$slew > $clock_slew_limit && (![dict exists $slow_nets $net] || $slew > [dict get $slow_nets $net])} {
+    dict set slow_nets $net $slew
+  }
+}
+dict for {net slew} $slow_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set family [regsub {x.*} $master {}]
+  if {![dict exists $stronger $family] || ![regexp {x(\d+)} $master -> drive]
+      || $drive >= [regexp -inline {\d+} [regsub {^[A-Z]+x} [dict get $stronger $family] {}]]} {
+    step_report [format "Clock net %s: pins at %.1f ps, driver %s left as it is" [$net getName] $slew $master]
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [dict get $stronger $family]
+  step_report [format "Clock net %s: pins at %.1f ps, driver %s from %s to %s" \
+    [$net getName] $slew [$inst getName] $master [dict get $stronger $family]]
 }
 
 # Repair slew, setup and hold on the extracted wires
-# The margins cover the step from this extraction to sign-off's. Hold
-# repair runs last and may not take setup slack below the setup margin.
+# The margins cover the new routes of the changed nets and of their
+# neighbours. Hold repair runs last and may not take setup slack below the
+# setup margin.
 repair_design -slew_margin 15 -cap_margin 10
 report_slack design
 repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
 report_slack setup
-repair_timing -hold -hold_margin 6 -setup_margin 2 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -setup_margin 2 -max_buffer_percent 2
 report_slack hold
 
 # Legalize only what changed
@@ -173,18 +236,21 @@ foreach inst $locked {
 }
 check_legal 5_3_eco
 
-# Count the changes and drop the wires of every net they touch
-set changed_cells 0
-set dirty {}
+# Count the changed cells and nets
+set changed {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend dirty [$iterm getNet]
-      }
+    lappend changed $inst
+  }
+}
+
+set dirty {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend dirty [$iterm getNet]
     }
   }
 }
@@ -194,16 +260,27 @@ foreach net [$block getNets] {
   }
 }
 set dirty [lsort -unique $dirty]
-foreach net $dirty {
-  if {[$net getWire] ne "NULL"} {
+set file [open $reports/5_3_eco_cells.txt w]
+foreach inst $changed {
+  puts $file [format "%-50s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
+}
+close $file
+step_report [format "ECO: %d cells new, resized or moved, %d nets changed" [llength $changed] [llength $dirty]]
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+write_db $build/5_3_eco_placed.odb
+
+# Route every net again from its guides
+# On the routed block the router works out pin access with the old wires in
+# place, and it stopped twice on an untouched flop's D pin without an access
+# point (DRT-1231). From the guides alone it finds access as it did in the
+# first detailed route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-step_report "ECO: $changed_cells cells new, resized or moved, [llength $dirty] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-# Route the changed nets in detail
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 set violations 0
 if {[file exists $reports/5_3_eco_drc.rpt]} {
