@@ -192,6 +192,27 @@ dict for {net slew} $slow_nets {
     continue
   }
   set inst [$driver getInst]
+
+  # Move a driver that sits away from its sinks to their median
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$inst getLocation] driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] && $distance > 10.0} {
+    $inst setLocation $x $y
+    step_report [format "Clock net %s: driver %s moved %.1f um to the median of its sinks" \
+      [$net getName] [$inst getName] $distance]
+  }
+
   set master [[$inst getMaster] getName]
   set family [regsub {x.*} $master {}]
   if {![dict exists $stronger $family] || ![regexp {x(\d+)} $master -> drive]
@@ -208,7 +229,33 @@ dict for {net slew} $slow_nets {
 # The margins cover the new routes of the changed nets and of their
 # neighbours. Hold repair runs last and may not take setup slack below the
 # setup margin.
-repair_design -slew_margin 15 -cap_margin 10
+# Upsize the drivers of slow nets
+# repair_design here would buffer with new nets that have no wire in this
+# session (EST-0027). In the first trial it left a 100-load net 13 ps over
+# the limit at FF, so slow nets only get stronger drivers, whose wires are
+# already extracted.
+set_max_transition 290 [current_design]
+report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_slew_before.rpt
+set slow_drivers {}
+foreach line [split [exec cat $reports/5_3_eco_slew_before.rpt] \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      lappend slow_drivers [$driver getInst]
+    }
+  }
+}
+foreach inst [lsort -unique $slow_drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour] || $master eq "BUFx24_ASAP7_75t_$flavour"} {
+    step_report "Slow net: driver [$inst getName] ($master) left as it is"
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_$flavour
+  step_report "Slow net: driver [$inst getName] from $master to BUFx24_ASAP7_75t_$flavour"
+}
+report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_slew_after.rpt
 report_slack design
 repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
 report_slack setup
@@ -221,8 +268,8 @@ report_slack hold
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -269,6 +316,11 @@ close $file
 step_report [format "ECO: %d cells new, resized or moved, %d nets changed" [llength $changed] [llength $dirty]]
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 write_db $build/5_3_eco_placed.odb
+if {[info exists ::env(IFD_ECO_STOP)]} {
+  report_slack placed
+  report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_placed_slew.rpt
+  exit
+}
 
 # Route every net again from its guides
 # On the routed block the router works out pin access with the old wires in
