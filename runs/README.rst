@@ -102,6 +102,56 @@ records named in the last column give the cause and the fix.
      - 1
      - 72,734
      - :doc:`signoff_main`
+   * - main-3 place
+     - fc4df67
+     - placement
+     - +13.6
+     - 0
+     - -13.9 (ideal)
+     - n/a
+     - n/a
+     - 60,479
+     - :doc:`signoff_main3`
+   * - main-3 cts
+     - fc4df67
+     - clock trees and shift hold
+     - +1.6
+     - 0
+     - +8.9 (func), +20.1 (shift)
+     - n/a
+     - n/a
+     - 72,153
+     - :doc:`signoff_main3`
+   * - main-3 grt
+     - fc4df67
+     - global route
+     - +1.1
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 72,396
+     - :doc:`signoff_main3`
+   * - main-3 route
+     - fc4df67
+     - detailed route, before the ECO
+     - +11.0 (sign-off)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0
+     - 72,396
+     - :doc:`signoff_main3`
+   * - main-3 ECO
+     - 9b5b18e
+     - ECO, fill, GDS
+     - +7.5 (sign-off)
+     - 0
+     - +1.3 (sign-off, FF)
+     - 0
+     - 0
+     - 72,652
+     - :doc:`signoff_main3`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

@@ -19,43 +19,64 @@ The open items are listed under [Open items](#open-items).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block from `make gds` (power grid hidden): SPG,
+The picture is the routed block of run main-3 from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
 
 ## Targets and results
 
-Figures are from `signoff run signoff/ifd.toml --record` on the database
-built by the Makefile's stages at commit a4df311 (run main-2 in
-[runs/README.rst](runs/README.rst)), unless the row names another run. Timing
-through the SRAMs rests on their typical-only views and is an estimate.
+Figures are from `signoff run signoff/ifd.toml -j 6` on the database built
+by the Makefile's stages in run main-3 (floorplan to detailed routing at
+commit fc4df67, ECO, fill and GDS at 9b5b18e; see
+[runs/signoff_main3.rst](runs/signoff_main3.rst)), unless the row names
+another run. Timing through the SRAMs rests on their typical-only views and
+is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-2, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-2 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | -1.6 ps (3 endpoints, into MAT0) | open | main-2 |
-| Hold at SS and FF, 8 ps | 0 ps | +10.8 ps at SS, -1.1 ps at FF (1 SI pin) | open | main-2 |
-| Hold in scan shift | 0 ps | +10.8 ps at SS, -1.1 ps at FF (same pin) | open | main-2 |
-| Port registers against the mean arrival | 44.4 ps | 60.1 ps at SS (`evt_tvalid`, 2 of 246 over) | open | main-2 |
-| Slew | 320 ps | 334 ps at FF (31 pins in `u_correlation`) | open | main-2 |
-| Routing rules | 0 markers | 1 M4 spacing marker at the MAT0 and MAT1 abutment | open | main-2 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-2 |
-| Static IR drop per rail | 3% | 2.32% (16.2 mV), 44.3 mW on the `workload` run | met | main-2 |
-| SLVT share | 25% | 0.3% (217 of 72,734 cells) | met | main-2 final stage |
-| Fence density (register file and lane) | 70% | 53.5% placed, 59.9% after global routing | met | main-2 stage reports |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-3, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-3 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +7.5 ps (func); +133.6 ps at TT, +201.7 ps at FF | met | main-3 |
+| Hold at SS, TT and FF, 8 ps | 0 ps | +17.2 ps at SS, +13.7 ps at TT, +1.3 ps at FF | met | main-3 |
+| Hold in scan shift | 0 ps | +1.3 ps at FF (same figures as func) | met | main-3 |
+| Port registers against the mean arrival | 44.4 ps | within the limit at SS, TT and FF | met | main-3 |
+| Clock pin slew at TT | 60 ps | 90.1 ps, 16 pins of the settings copies over | open | main-3 |
+| Data slew | 320 ps | 333 ps at FF, 22 pins of one net in `u_correlation` | open | main-3 |
+| Routing rules | 0 markers | 0 | met | main-3 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-3 |
+| Static IR drop per rail | 3% | 2.32% (16.2 mV) on VDD, 1.53% on VSS, at 44.5 mW on the `workload` run | met | main-3 |
+| SLVT share | 25% | 0.3% (209 of 72,652 cells) | met | main-3 final stage |
+| Fence density (register file and lane) | 70% | 59.8% after the ECO | met | main-3 ECO stage |
 | Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8 | met | main-2, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um, 52.1% at floorplan, 57.9% final | met | main-2 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,734 placed | met | synthesis sweep, main-2 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-2 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-2 |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan, 58.0% final | met, frozen | main-3 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,652 final | met | synthesis sweep, main-3 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-3 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-3 |
 | Four-state simulation after reset | no unknown | 233 control signals known | met | CI at a4df311 |
 
-The whole run gave SIGNOFF FAIL with 24 checks passed and four failed
-(routing, slack, clocks, electrical), each under the items above. Each
-stands in `signoff/pending` with its figure, so the next run reads
-SIGNOFF OPEN until they are fixed.
+The whole run gave SIGNOFF FAIL with 25 checks passed. Clocks and
+electrical failed on the two slew rows above, and slack, clocks and routing
+also failed because the pending rows of main-2 (setup, hold, port skew and
+the M4 marker) had nothing left to cover. Those rows are gone from
+`signoff/pending`, and the two slew misses stand there with their cause.
+Both came from the ECO of main-3 itself, and commit 278ad1f changes the ECO
+for them. That ECO has been tried without routing only.
+
+## RTL freeze
+
+The RTL is frozen at commit bca752f, the last commit that changed `rtl/`.
+The runs after it called for no RTL change. Every test passes on it,
+including the directed tests of the second review's cases, the placed
+comparison of the adder forms kept the paper's form (run dr14, see
+[runs/adder_forms.rst](runs/adder_forms.rst)), and sign-off's function
+checks (bench, coverage, mutants, equivalence, gate simulation, crossings)
+pass on main-3. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
+
+The outline is frozen with the RTL: die 261.36 x 130.68 um (34,155 um2),
+core 257.04 x 126.36 um, five SRAMs as in
+[doc/floorplan.rst](doc/floorplan.rst).
 
 ## Building and testing
 
@@ -68,12 +89,14 @@ default four threads.
 | `make ci` | the short checks: cases, model tests, four-state simulation, testbench, coverage and mutants, the flow through placement, the layout check and `signoff run --early` |
 | `make synth` | ORFS synthesis, hierarchical down to the units |
 | `make floorplan`, `make place` | the project's floorplan and placement stages |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and the final database, GDS |
+| `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
+| `make eco` | the ECO on the routed block, on the parasitics that `signoff run --only parasitics` extracts from it |
+| `make final`, `make gds` | fill and the final database, GDS |
 | `make clock-report` | insertion delay, skew and port-register spread, one corner a session |
 | `make check-layout` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make ir-estimate` | static IR drop at placement |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
-| `make signoff` | everything from a clean checkout to GDS, then the full `signoff run` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it), the views, the final clock report, the scan shift and the four-state simulation |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
 repeats exactly only at a fixed count. `LANES` is 1, as settled at the first
@@ -113,27 +136,43 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Not signed off.** The eight items in `signoff/pending` remain. They are
-  all small, and are left to an ECO stage on the routed database (not yet
-  written): the port register of `evt_tvalid`, one hold miss at FF on an SI
-  pin, three setup endpoints into MAT0 by under 2 ps, 31 slew pins in
-  `u_correlation` by under 15 ps at FF, and one M4 spacing marker where
-  MAT0 and MAT1 abut.
-- **RTL freeze** is not declared yet, so the outline is not frozen either.
+- **Not signed off.** Two slew misses of main-3 stand in `signoff/pending`,
+  both caused by that run's ECO: 16 clock pins of the active settings
+  copies at 90.1 ps against 60 ps at TT, and 22 pins of one net in
+  `u_correlation` at 333 ps against 320 ps at FF. The ECO of commit 278ad1f
+  moves the slow clock net's driver to its sinks and upsizes slow data nets'
+  drivers instead of buffering them. It has been tried without routing, not
+  yet judged by sign-off.
+- **`make signoff` from a clean checkout.** The target's stages were each
+  run, and main-3 repeated the stage reports of a clean clone to global
+  route exactly, but the target has not yet completed end to end.
+- **ECO.** The ECO drops every signal wire and routes the block again from
+  its guides, because an incremental route stopped on DRT-1231 at an
+  untouched pin. It is not a metal-only ECO, and it takes about an hour.
+- **Flow parasitics.** OpenRCX in the flow's own sessions differs from
+  sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
+  late stages read sign-off's SPEF.
+- **Port register count.** The project's clock report finds 237 port
+  registers of `clk` where sign-off counts 246; the worst register and the
+  mean agree with sign-off's.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC, GDS, the pin
-  order, and SPEF and Liberty at SS and FF, one corner a session. It ran on
-  the main-2 database, but the views have not been read back by a top
-  level. ASAP7 has one set of extraction rules, so both SPEF files are
-  equal, and they are views of a block that is not signed off.
-- **Review finding DR-14.** The adder depth was read at synthesis; the
-  placed comparison of adder forms has not been run.
+  order, and SPEF and Liberty at SS and FF, one corner a session, from
+  sign-off's SPEF. They were written from main-3, which is not signed off,
+  and no top level has read them back. ASAP7 has one set of extraction
+  rules, so both SPEF files are equal.
 - **Scan.** The shift simulation has no real delays and simulates no
-  capture; shift-mode hold rests on the sign-off timing.
+  capture. Shift-mode hold rests on the sign-off timing.
 - **Mutant survivors.** Three mutants survive and are judged unreachable by
   the testbench: 91 (`!pready` in the APB access, which needs a master that
   breaks APB3), 101 (`!dump_lock` in the end-record send, which other logic
   makes redundant) and 107 (the saturation of the records-replaced count at
   65,535, which needs about 33.5 million cycles).
+- **Test timing.** Two directed phases (dump requests in the classifier
+  drain, and the table copy among the accesses after `presetn`) are placed
+  by measured latencies that the reference model does not check. An RTL or
+  APB timing change can move them out of place without a test failing.
+- **Adder comparison.** Each adder form was placed once. The default form
+  was neither routed nor simulated.
 - **SRAM models.** The fakeram views are typical only and derated by 10%;
   figures through them are estimates. The SRAM power in the IR analysis is
   the specification's estimate per instance plus what the views give for
