@@ -94,8 +94,8 @@ dict for {net arrivals} $leaf_arrivals {
 # budgets count from, and its clock pin slow. Such a register moves to the
 # nearest leaf of the same branch whose sinks arrive close to the mean, if
 # one lies within 40 um. A register with a slow clock pin and no leaf near
-# gets a leaf buffer of its own beside it, which costs about 25 ps of
-# arrival.
+# gets a leaf buffer of its own beside it, if the 45 ps of arrival that
+# this cost on main-3 keep it inside the window.
 set mean [mean_clock_arrival clk slow]
 set clock_slew_limit 55.0
 set clock_slews [dict create]
@@ -147,7 +147,7 @@ foreach inst $port_registers {
       set best [list $net $distance $arrival]
     }
   }
-  if {$best eq {} && $slew >= $clock_slew_limit && $offset + 25.0 < 0.85 * $limit} {
+  if {$best eq {} && $slew >= $clock_slew_limit && $offset + 45.0 < $limit} {
     set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
     set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
     $net setSigType CLOCK
