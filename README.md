@@ -40,7 +40,7 @@ is an estimate.
 | Setup at SS, 5% OCV, 27 ps | 0 ps | +7.5 ps (func); +133.6 ps at TT, +201.7 ps at FF | met | main-3 |
 | Hold at SS, TT and FF, 8 ps | 0 ps | +17.2 ps at SS, +13.7 ps at TT, +1.3 ps at FF | met | main-3 |
 | Hold in scan shift | 0 ps | +1.3 ps at FF (same figures as func) | met | main-3 |
-| Port registers against the mean arrival | 44.4 ps | within the limit at SS, TT and FF | met | main-3 |
+| Port registers against the mean arrival | 44.4 ps | 44.0 ps at SS and 35.9 ps at FF (`evt_tvalid`, on a leaf buffer of its own), from the project's clock report; sign-off passed every corner | met | main-3 |
 | Clock pin slew at TT | 60 ps | 90.1 ps, 16 pins of the settings copies over | open | main-3 |
 | Data slew | 320 ps | 333 ps at FF, 22 pins of one net in `u_correlation` | open | main-3 |
 | Routing rules | 0 markers | 0 | met | main-3 |
@@ -48,12 +48,12 @@ is an estimate.
 | Static IR drop per rail | 3% | 2.32% (16.2 mV) on VDD, 1.53% on VSS, at 44.5 mW on the `workload` run | met | main-3 |
 | SLVT share | 25% | 0.3% (209 of 72,652 cells) | met | main-3 final stage |
 | Fence density (register file and lane) | 70% | 59.8% after the ECO | met | main-3 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8 | met | main-2, `make scan-shift` |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-3, `make scan-shift` |
 | Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan, 58.0% final | met, frozen | main-3 |
 | Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,652 final | met | synthesis sweep, main-3 |
 | Line and branch coverage | 90% | 99.5% and 97.5% | met | main-3 |
 | Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-3 |
-| Four-state simulation after reset | no unknown | 233 control signals known | met | CI at a4df311 |
+| Four-state simulation after reset | no unknown | 233 control signals known | met | `make fourstate` at 22ba9d7 |
 
 The whole run gave SIGNOFF FAIL with 25 checks passed. Clocks and
 electrical failed on the two slew rows above, and slack, clocks and routing
