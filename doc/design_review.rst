@@ -121,7 +121,8 @@ First review
      - The grid is designed for the density, SRAM clocks are gated, and the
        feed model is stated.
      - sign-off ``ir`` on the routed block: 2.32% at the ``workload``
-       power of 44.3 mW. The placement estimate (``make ir-estimate``),
+       power of 44.3 mW (run main-2) and of 44.5 mW (run main-3). The
+       placement estimate (``make ir-estimate``),
        at the tool's default activity and 105 mW, read 7.1%
    * - DR-16
      - Sizing by cell count could put seven SRAMs on a six-SRAM outline.

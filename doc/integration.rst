@@ -60,3 +60,34 @@ bump pitch assumed for the chip, and with the SRAM power that the
 specification gives for analysis (4 mW for the 256x256, 2.5 mW for each
 256x128, 2 mW for each 64x256). If the chip's bumps land elsewhere, the
 analysis must be repeated.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/ifd/views`` after a
+sign-off run, because it takes that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``ifd.gds``, ``ifd.lef``
+     - layout and abstract of the final database
+   * - ``ifd.v``
+     - the final netlist
+   * - ``ifd_func.sdc``
+     - the functional constraints as the final database reads them
+   * - ``ifd_slow.lib``, ``ifd_fast.lib``
+     - timing models at SS and FF, each written in a session with only its
+       corner loaded
+   * - ``ifd_slow.spef``, ``ifd_fast.spef``
+     - sign-off's parasitics at SS and FF, which are equal because ASAP7 has
+       one set of extraction rules
+   * - ``pin_order.txt``
+     - the pin order of the south and west edges
+
+The timing models are written with no input transition on the ports, so
+the chip's own drivers are counted only once. The SRAMs' views are typical
+only, so arcs through them are estimates.
