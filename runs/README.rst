@@ -152,6 +152,16 @@ records named in the last column give the cause and the fix.
      - 0
      - 72,652
      - :doc:`signoff_main3`
+   * - main-4
+     - 00306dc to 2f54e8e
+     - ``make signoff`` from a clean clone
+     - +5.8 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 72,651
+     - :doc:`signoff_main4`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

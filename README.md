@@ -19,49 +19,47 @@ The open items are listed under [Open items](#open-items).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-3 from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
+The picture is the routed block of run main-3, whose placement main-4 repeats, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
 
 ## Targets and results
 
-Figures are from `signoff run signoff/ifd.toml -j 6` on the database built
-by the Makefile's stages in run main-3 (floorplan to detailed routing at
-commit fc4df67, ECO, fill and GDS at 9b5b18e; see
-[runs/signoff_main3.rst](runs/signoff_main3.rst)), unless the row names
+Figures are from run main-4, the first `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone (synthesis to global routing at
+commit 00306dc, detailed routing at 9b5b18e, ECO to sign-off at 2f54e8e; see
+[runs/signoff_main4.rst](runs/signoff_main4.rst)), unless the row names
 another run. Timing through the SRAMs rests on their typical-only views and
 is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-3, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-3 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +7.5 ps (func); +133.6 ps at TT, +201.7 ps at FF | met | main-3 |
-| Hold at SS, TT and FF, 8 ps | 0 ps | +17.2 ps at SS, +13.7 ps at TT, +1.3 ps at FF | met | main-3 |
-| Hold in scan shift | 0 ps | +1.3 ps at FF (same figures as func) | met | main-3 |
-| Port registers against the mean arrival | 44.4 ps | 44.0 ps at SS and 35.9 ps at FF (`evt_tvalid`, on a leaf buffer of its own), from the project's clock report; sign-off passed every corner | met | main-3 |
-| Clock pin slew at TT | 60 ps | 90.1 ps, 16 pins of the settings copies over | open | main-3 |
-| Data slew | 320 ps | 333 ps at FF, 22 pins of one net in `u_correlation` | open | main-3 |
-| Routing rules | 0 markers | 0 | met | main-3 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-3 |
-| Static IR drop per rail | 3% | 2.32% (16.2 mV) on VDD, 1.53% on VSS, at 44.5 mW on the `workload` run | met | main-3 |
-| SLVT share | 25% | 0.3% (209 of 72,652 cells) | met | main-3 final stage |
-| Fence density (register file and lane) | 70% | 59.8% after the ECO | met | main-3 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-3, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan, 58.0% final | met, frozen | main-3 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,652 final | met | synthesis sweep, main-3 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-3 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-3 |
-| Four-state simulation after reset | no unknown | 233 control signals known | met | `make fourstate` at 22ba9d7 |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-4, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-4 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +5.8 ps (func); +133.5 ps at TT, +201.4 ps at FF | met | main-4 |
+| Hold at SS, TT and FF, 8 ps | 0 ps | +17.1 ps at SS, +8.3 ps at TT, +2.8 ps at FF | met | main-4 |
+| Hold in scan shift | 0 ps | +17.1 ps at SS, +2.8 ps at FF | met | main-4 |
+| Port registers against the mean arrival | 44.4 ps | 43.0 ps at SS, 37.9 ps at TT, 35.2 ps at FF (`evt_tvalid`, on a leaf buffer of its own) | met | main-4 |
+| Clock pin slew at TT | 60 ps | 39.6 ps | met | main-4 |
+| Data slew | 320 ps | 327.5 ps at FF (19 pins of one net in `u_correlation`), 323.5 ps at SS (6 scan-enable pins in `u_regfile`) | open | main-4 |
+| Routing rules | 0 markers | 0 | met | main-4 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-4 |
+| Static IR drop per rail | 3% | 2.32% (16.2 mV) on VDD, 1.53% on VSS, at 44.5 mW on the `workload` run | met | main-4 |
+| SLVT share | 25% | 0.3% (208 of 72,651 cells) | met | main-4 final stage |
+| Fence density (register file and lane) | 70% | 59.8% after the ECO | met | main-4 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-4, `make scan-shift` within `make signoff` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan, 58.0% final | met, frozen | main-4 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,651 final | met | synthesis sweep, main-4 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-4 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-4 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-4, `make fourstate` within `make signoff` |
 
-The whole run gave SIGNOFF FAIL with 25 checks passed. Clocks and
-electrical failed on the two slew rows above, and slack, clocks and routing
-also failed because the pending rows of main-2 (setup, hold, port skew and
-the M4 marker) had nothing left to cover. Those rows are gone from
-`signoff/pending`, and the two slew misses stand there with their cause.
-Both came from the ECO of main-3 itself, and commit 278ad1f changes the ECO
-for them. That ECO has been tried without routing only.
+The whole run gave SIGNOFF FAIL with 25 checks passed. Electrical failed on
+the data slew row above. Clocks failed only because the pending rows for
+main-3's clock slew had nothing left to cover, and those rows are gone.
+The two slew misses stand in `signoff/pending` with their cause: neither
+net was near the limit before the ECO, which routes every net again.
 
 ## RTL freeze
 
@@ -71,7 +69,7 @@ including the directed tests of the second review's cases, the placed
 comparison of the adder forms kept the paper's form (run dr14, see
 [runs/adder_forms.rst](runs/adder_forms.rst)), and sign-off's function
 checks (bench, coverage, mutants, equivalence, gate simulation, crossings)
-pass on main-3. A later RTL change needs a reason from a report, a review
+pass on main-3 and main-4. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
 
 The outline is frozen with the RTL: die 261.36 x 130.68 um (34,155 um2),
@@ -136,16 +134,18 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Not signed off.** Two slew misses of main-3 stand in `signoff/pending`,
-  both caused by that run's ECO: 16 clock pins of the active settings
-  copies at 90.1 ps against 60 ps at TT, and 22 pins of one net in
-  `u_correlation` at 333 ps against 320 ps at FF. The ECO of commit 278ad1f
-  moves the slow clock net's driver to its sinks and upsizes slow data nets'
-  drivers instead of buffering them. It has been tried without routing, not
-  yet judged by sign-off.
-- **`make signoff` from a clean checkout.** The target's stages were each
-  run, and main-3 repeated the stage reports of a clean clone to global
-  route exactly, but the target has not yet completed end to end.
+- **Not signed off.** Two data slew misses of main-4 stand in
+  `signoff/pending`: 19 pins of a 109-load net in `u_correlation` at
+  327.5 ps at FF, and 6 pins of a 61-load scan-enable net in `u_regfile` at
+  323.5 ps at SS, against 320 ps. Both nets were under 290 ps before the
+  ECO routed every net again. The next attempt is a wider slew margin for
+  high-fanout nets before detailed routing.
+- **`make signoff`.** Run main-4 ran the target from a clean clone. It
+  completed every stage, the views, the clock report, the scan shift and
+  the four-state simulation, and ended with an error only because sign-off
+  failed. The clone was brought forward to newer commits between stages,
+  none of which changed an earlier stage's scripts, so the run is not one
+  commit from end to end. The stages took about 2 h 40 min at eight threads.
 - **ECO.** The ECO drops every signal wire and routes the block again from
   its guides, because an incremental route stopped on DRT-1231 at an
   untouched pin. It is not a metal-only ECO, and it takes about an hour.
@@ -157,7 +157,7 @@ folder outside the checkout if you want the results to survive it.
   mean agree with sign-off's.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC, GDS, the pin
   order, and SPEF and Liberty at SS and FF, one corner a session, from
-  sign-off's SPEF. They were written from main-3, which is not signed off,
+  sign-off's SPEF. They were written from main-4, which is not signed off,
   and no top level has read them back. ASAP7 has one set of extraction
   rules, so both SPEF files are equal.
 - **Scan.** The shift simulation has no real delays and simulates no
