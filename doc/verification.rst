@@ -71,6 +71,11 @@ into a queue that a second process works through concurrently, in order.
    * - ``D n``
      - Wait until every expected record has arrived, at most n cycles, and
        fail on a time-out.
+   * - ``G w``
+     - Check the window of the next phase (see Phase windows). With w = 1
+       the next queued write is a dump request that must reach the core in
+       the classifier drain. With w = 2 a pending table copy must be made
+       while the accesses after the next ``A`` run.
 
 ``NAME.frames`` holds frames of 512 lines, each line 24 hexadecimal digits
 of TDATA. The TLAST flag of a frame is high on its last line only.
@@ -97,3 +102,118 @@ The five counts in end records and the events-dropped figure depend on
 cycles once ``evt_tready`` is not always high; the expected masks leave
 those fields out in such tests, and the bench checks them against its own
 count of what it received.
+
+Phase windows
+-------------
+
+Two directed phases are placed by latencies that the model does not fix:
+three dump requests in the classifier drain (``dump``), and a table copy
+among the accesses after ``presetn`` (``resets``). The generator marks
+each with a ``G`` command, and the testbench then checks from the ports
+that the request fell inside its window. A timing change in the APB path,
+the classifier or the output therefore makes the test fail instead of
+moving the request elsewhere.
+
+For a dump request, the window runs from the sample at integration N's
+last bin to the queueing of N's end record. The lower edge is checked
+from the stream: the dump must follow the end record of N + 1, not that of
+N. The upper edge is checked from the timing. The core takes a write at
+least two ``pclk`` periods (11 ``clk`` cycles) before ``pready`` is seen,
+because the acknowledge returns through a two-flop synchronizer. With
+``evt_tready`` high, an end record reaches the port two cycles after it
+is queued, through the end record register and the port register. The
+latest possible take must come before that queueing cycle.
+
+For the table copy, the copy is made after the stopped integration's bin
+511 and no later than the cycle in which its end record reaches the port.
+That span must lie between the rise of ``presetn`` and the completion of
+the last access queued with the reset.
+
+Both checks need ``evt_tready`` high, and a window that is opened and never
+checked fails the test. The bench prints each window as it checks it. The
+cycles below are from the ``dump`` and ``resets`` tests of the sign-off
+bench at the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase (``.stim`` line)
+     - Window in ``clk`` cycles
+   * - ``dump``, line 28
+     - Latest take at 3810, end record queued at 3821
+   * - ``dump``, line 39
+     - Latest take at 7455, end record queued at 7469
+   * - ``dump``, line 50
+     - Latest take at 9490, end record queued at 9493
+   * - ``resets``, line 100
+     - Copy in 9383 to 9415, accesses in 9330 to 9468
+
+Each check was seen to fail on a scratch copy of the case files:
+
+- The late dump request moved six beats later fails with "may have reached
+  the core after the end record of integration 7 was queued", while every
+  record still matches.
+- The early dump request moved sixteen beats earlier fails with "was taken
+  at the end of integration 5", besides the record mismatches.
+- The stream of the ``resets`` phase resumed after 120 idle cycles, as the
+  case stood before these checks, fails with "may come after the accesses
+  after presetn". The copy then fell one cycle after the read-back of k had
+  completed, so the phase now resumes after 64 idle cycles.
+- The same stream resumed after one idle cycle fails with "may come before
+  the accesses after presetn".
+
+Mutant survivors
+----------------
+
+Three mutants of the sign-off's mutant run survive the testbench. Each is
+covered instead by a proof with SymbiYosys on its own unit, kept in
+``tests/mutants/``. The proofs read the RTL unchanged and bind their
+properties into it. Run them from the top of the checkout:
+
+.. code-block:: sh
+
+   sby -f -d /tmp/ifd_apb tests/mutants/apb.sby
+   sby -f --prefix /tmp/ifd_output tests/mutants/output.sby
+
+Each ends with ``DONE (PASS)`` after a proof by k-induction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Why it survives, and the proof
+   * - 91
+     - ``!pready`` stuck at 1 in the access flag of ``u_apb``
+     - The flag then stays high for the two cycles after ``pready`` while
+       the old access is still in the port registers. The state machine
+       reads it only in IDLE, which it reaches no earlier than that, and by
+       then an APB3 master has dropped ``penable`` (AMBA APB Protocol
+       Specification, Operating states). ``apb.sby`` proves, under an APB3
+       master, that the flag with the term stuck at 1 gives the same
+       ``access`` in every IDLE cycle. A master that keeps ``penable`` high
+       after ``pready`` breaks the proof in six cycles, and the interface
+       does not define the block's behaviour for such a master.
+   * - 101
+     - ``!dump_lock`` stuck at 1 in the end record send of ``u_output``
+     - ``send_end`` differs only when an end record is due while a dump
+       holds the port. The dump's header waits until no end record is
+       pending, and no integration runs during a dump, so no end record is
+       queued then. Task ``dump_lock`` of ``output.sby`` proves this from
+       reset, assuming only that no end record is queued from a dump's
+       first beat to its last. Without that assumption it fails in four
+       cycles.
+   * - 107
+     - The saturation of the records-replaced count stuck off
+     - The count reaches 65,535 only after 65,536 replacements. Each one
+       needs a clean end record of its own, so at least 65,536 integrations
+       of one frame, which is 33,554,432 cycles (29.8 ms of simulated time),
+       far more than the bench can run within its time limit. Task ``replaced`` of ``output.sby``
+       proves from any state that the count never falls except at reset.
+       On a copy of the unit with the saturation removed it fails in two
+       cycles, so the proof catches this mutant.
+
+The two output proofs hold every clock gate open, which is safe because
+both properties read only flops on the ungated clock.

@@ -174,6 +174,9 @@ class Case:
     def scan(self, mode):
         self.commands.append(("M", mode))
 
+    def window(self, kind):
+        self.commands.append(("G", kind))
+
     # Common sequences
 
     def setup(self, k=0, floor=0, enables=0, offsets=(), table=(), exponent=0, sweep=0):
@@ -226,7 +229,7 @@ class Case:
 
     def _run_command(self, model, index, command):
         op = command[0]
-        if op in "#DM":
+        if op in "#DMG":
             return
         if op == "R":
             model.reset(command[1])
@@ -272,7 +275,7 @@ class Case:
             op = command[0]
             if op == "#":
                 lines.append(f"# {command[1]}")
-            elif op in "RIADM":
+            elif op in "RIADMG":
                 lines.append(f"{op} {command[1]:x}")
             elif op == "F":
                 lines.append(f"F {command[1]:x} {command[2]:x}")
@@ -530,6 +533,7 @@ def build_dump(case):
     case.idle(600)
     case.note("dump requested in the classifier drain")
     case.send(frames[3])
+    case.window(1)
     case.write(ADDR_CONTROL, DUMP)
     case.send(frames[4])
     case.send(frames[5])
@@ -544,6 +548,7 @@ def build_dump(case):
     # end record, while the next integration already runs.
     case.note("dump requested early in the classifier drain")
     case.part(frames[1], BINS - 4)
+    case.window(1)
     case.write(ADDR_CONTROL, DUMP)
     case.rest_of(frames[1], BINS - 4)
     case.send(frames[2])
@@ -551,6 +556,7 @@ def build_dump(case):
     case.note("dump requested late in the classifier drain")
     case.send(frames[4])
     case.part(frames[5], 8)
+    case.window(1)
     case.write(ADDR_CONTROL, DUMP)
     case.rest_of(frames[5], 8)
     case.done(0x1000)
@@ -848,8 +854,8 @@ def build_resets(case):
     case.wait()
 
     # Resume the stream while the accesses after the APB reset still run, so
-    # that the copy point falls among them. The abandoned access repeats the
-    # pending commit, and it lands at least 37 cycles before the copy.
+    # that the copy falls during the write of k, about 50 cycles from either
+    # end of those accesses. The abandoned access repeats the pending commit.
     case.note("presetn while a table copy waits in a stopped last frame")
     case.part(frames[3], 451)
     case.idle(200)
@@ -857,11 +863,12 @@ def build_resets(case):
     case.wait()
     case.read(ADDR_STATUS)
     case.wait()
+    case.window(2)
     case.apb_reset(10)
     case.write(ADDR_CONTROL, TABLE_COMMIT)
     case.write(ADDR_INTEGRATION, 5)
     case.read(ADDR_INTEGRATION)
-    case.idle(120)
+    case.idle(64)
     case.rest_of(frames[3], 451)
     case.idle(300)
     for address in (ADDR_GENERATION, ADDR_STATUS, ADDR_INTEGRATION):

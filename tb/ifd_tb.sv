@@ -15,6 +15,10 @@ module ifd_tb;
   // Reset exit, clear and 12 cycles of margin
   localparam longint unsigned CLEAR_DONE_CYCLES = 64'd271;
 
+  // An end record reaches the port two cycles after it is queued, through its own
+  // register and the port register, while evt_tready is high and no beat waits.
+  localparam longint END_PORT_CYCLES = 2;
+
   // Run control
   localparam int MAX_ERRORS = 5;
   localparam longint unsigned SETTLE_CYCLES = 1000;
@@ -31,6 +35,7 @@ module ifd_tb;
     logic [31:0] mask;
     int          count;
     int          line;
+    int          window;
   } apb_item_t;
 
   typedef struct {
@@ -168,6 +173,22 @@ module ifd_tb;
   int              apb_accesses = 0;
   int              apb_longest = 0;
   int              preset_low_cycles = 0;
+  longint          apb_done_cycle = 0;
+
+  // Windows of the directed phases
+  int              window_mark = 0;
+  int              windows_checked = 0;
+  int              drain_line = 0;
+  longint          drain_start = 0;
+  longint          drain_pready = 0;
+  longint          drain_end = 0;
+  logic [15:0]     drain_integration = '0;
+  int              copy_line = 0;
+  int              copy_phase = 0;
+  longint          copy_last_bin = 0;
+  longint          copy_open = 0;
+  longint          copy_close = 0;
+  longint          copy_end = 0;
 
   // Record stream pattern
   int              ready_mode = 0;
@@ -334,7 +355,7 @@ module ifd_tb;
         continue;
       end
       case (command.op)
-        "R", "I", "D", "A", "M": begin
+        "R", "I", "D", "A", "M", "G": begin
           needed = 1;
           count = $sscanf(rest, "%h", command.arg[0]);
         end
@@ -469,6 +490,8 @@ module ifd_tb;
       frames.push_back(frame);
       frame_beats = 0;
       frames_sent++;
+      if (copy_line != 0 && copy_last_bin == 0)
+        copy_last_bin = longint'(cycle) + 1;
     end
 
     // Count framing errors the way the input's frame sync would
@@ -577,6 +600,11 @@ module ifd_tb;
     item.line = command.line;
     if (kind == APB_READ)
       item.mask = command.arg[2][31:0];
+    item.window = 0;
+    if ((window_mark == 1 && kind == APB_WRITE) || (window_mark == 2 && kind == APB_RESET)) begin
+      item.window = window_mark;
+      window_mark = 0;
+    end
     apb_queue.push_back(item);
   endtask
 
@@ -611,6 +639,7 @@ module ifd_tb;
       "X": queue_apb(command, APB_WRITE_ERROR);
       "Q": queue_apb(command, APB_READ);
       "A": queue_apb(command, APB_RESET);
+      "G": open_window(command);
       "M": begin
         say($sformatf("cycle %0d: line %0d: scan_mode %0d", cycle, command.line, command.arg[0][0]));
         scan_mode = command.arg[0][0];
@@ -756,13 +785,113 @@ module ifd_tb;
         else
           events_seen[int'(integration)] = 1;
       end
-      RECORD_END: check_end_record(data);
+      RECORD_END: begin
+        check_end_record(data);
+        note_window_end(integration);
+      end
       RECORD_DUMP: begin
+        if (drain_line != 0 && drain_end != 0)
+          check_drain_window(integration);
         if (int'(data[75:64]) != DUMP_BEATS - 1)
           fail($sformatf("dump header announces %0d beats", data[75:64]));
       end
       default: fail($sformatf("record of unknown type %0d: %032h", data[127:124], data));
     endcase
+  endtask
+
+  // Directed phase windows
+  // A G command marks the next APB write as a dump request that must reach the core in the
+  // classifier drain (1), or a pending table copy that must be made while the accesses after the
+  // next APB reset run (2). The bench places each from the ports alone.
+  task automatic open_window(command_t command);
+    if (ready_mode != 0)
+      fail($sformatf("line %0d: a window check needs evt_tready high", command.line));
+    if (window_mark != 0)
+      fail($sformatf("line %0d: window check %0d has no access yet", command.line, window_mark));
+    case (command.arg[0])
+      1: begin
+        if (drain_line != 0)
+          fail($sformatf("line %0d: the drain window of line %0d is still open", command.line,
+                         drain_line));
+        drain_line = command.line;
+        drain_start = 0;
+        drain_pready = 0;
+        drain_end = 0;
+      end
+      2: begin
+        if (copy_line != 0)
+          fail($sformatf("line %0d: the table copy window of line %0d is still open",
+                         command.line, copy_line));
+        copy_line = command.line;
+        copy_phase = 0;
+        copy_last_bin = 0;
+        copy_open = 0;
+        copy_close = 0;
+        copy_end = 0;
+      end
+      default: fail($sformatf("line %0d: unknown window check %0d", command.line, command.arg[0]));
+    endcase
+    window_mark = int'(command.arg[0]);
+  endtask
+
+  task automatic note_window_end(logic [15:0] integration);
+    if (drain_line != 0 && drain_start != 0 && drain_end == 0) begin
+      drain_end = longint'(cycle);
+      drain_integration = integration;
+    end
+    if (copy_line != 0 && copy_last_bin != 0 && copy_end == 0) begin
+      copy_end = longint'(cycle);
+      check_copy_window();
+    end
+  endtask
+
+  // A request made after the last bin's sample waits for the next integration, which gives the
+  // lower edge. The core takes a write at least two pclk periods before pready is seen, because
+  // the acknowledge returns through a two-flop synchronizer, which gives the upper edge.
+  task automatic check_drain_window(logic [15:0] integration);
+    longint ack_cycles = longint'($floor(10.0 / period_ns));
+    longint latest_take = drain_pready - ack_cycles;
+    longint queued = drain_end - END_PORT_CYCLES;
+    if (integration == drain_integration)
+      fail($sformatf("line %0d: the dump request was taken at the end of integration %0d, %s",
+                     drain_line, integration, "so it reached the core before the drain"));
+    else if (drain_pready == 0)
+      fail($sformatf("line %0d: the dump after integration %0d came before the request completed",
+                     drain_line, integration));
+    else if (latest_take >= queued)
+      fail({$sformatf("line %0d: the dump request may have reached the core after the end ",
+                      drain_line),
+            $sformatf("record of integration %0d was queued (pready at cycle %0d, ",
+                      drain_integration, drain_pready),
+            $sformatf("end record at the port at cycle %0d)", drain_end)});
+    else
+      say({$sformatf("cycle %0d: line %0d: dump request in the drain of integration %0d, ",
+                     cycle, drain_line, drain_integration),
+           $sformatf("taken by cycle %0d, end record queued at cycle %0d, dump after integration %0d",
+                     latest_take, queued, integration)});
+    windows_checked++;
+    drain_line = 0;
+  endtask
+
+  // The copy is made once the stopped integration has ended and before its end record reaches
+  // the port, and that span must lie inside the accesses after presetn.
+  task automatic check_copy_window();
+    if (copy_phase != 2 || copy_end == 0)
+      return;
+    if (copy_last_bin < copy_open)
+      fail($sformatf("line %0d: the table copy may come before the accesses after presetn %s",
+                     copy_line, $sformatf("(bin 511 at cycle %0d, presetn rose at cycle %0d)",
+                                          copy_last_bin, copy_open)));
+    else if (copy_end > copy_close)
+      fail($sformatf("line %0d: the table copy may come after the accesses after presetn %s",
+                     copy_line, $sformatf("(end record at the port at cycle %0d, %s %0d)", copy_end,
+                                          "last access done at cycle", copy_close)));
+    else
+      say($sformatf("cycle %0d: line %0d: table copy in cycles %0d to %0d, accesses in %0d to %0d",
+                    cycle, copy_line, copy_last_bin, copy_end, copy_open, copy_close));
+    windows_checked++;
+    copy_line = 0;
+    copy_phase = 0;
   endtask
 
   // Record stream scoreboard
@@ -859,6 +988,9 @@ module ifd_tb;
         break;
       end
     end
+    apb_done_cycle = longint'(cycle);
+    if (copy_phase == 1)
+      copy_close = apb_done_cycle;
     rdata = prdata;
     error = pslverr;
     @(negedge pclk);
@@ -917,6 +1049,10 @@ module ifd_tb;
     repeat (reset_item.count)
       @(negedge pclk);
     presetn = 1'b1;
+    if (reset_item.window == 2) begin
+      copy_open = longint'(cycle);
+      copy_phase = 1;
+    end
     read_id(1'b0, "in the first pclk cycle after presetn rose");
   endtask
 
@@ -927,8 +1063,12 @@ module ifd_tb;
       CORE_RESET: check_core_release(item.count);
       APB_RESET: reset_during_access(item);
       default: begin
+        if (item.window == 1)
+          drain_start = longint'(cycle);
         apb_setup(item.addr, item.kind != APB_READ, item.data);
         apb_complete(rdata, error);
+        if (item.window == 1)
+          drain_pready = apb_done_cycle;
         if (item.kind == APB_WRITE_ERROR && !error)
           fail($sformatf("line %0d: write of %08h to %03h ended without pslverr", item.line,
                          item.data, item.addr));
@@ -953,6 +1093,10 @@ module ifd_tb;
 
     forever begin
       if (apb_queue.size() == 0) begin
+        if (copy_phase == 1) begin
+          copy_phase = 2;
+          check_copy_window();
+        end
         apb_busy = 1'b0;
         @(negedge pclk);
       end else begin
@@ -1032,6 +1176,14 @@ module ifd_tb;
     say($sformatf("%0d APB accesses, longest %0d pclk cycles", apb_accesses, apb_longest));
     say($sformatf("counts checked in %0d end records, up to %0d replaced and %0d events dropped",
                   ends_checked, most_replaced, most_dropped));
+    if (window_mark != 0)
+      fail($sformatf("window check %0d found no access to follow", window_mark));
+    if (drain_line != 0)
+      fail($sformatf("line %0d: the drain window was never checked", drain_line));
+    if (copy_line != 0)
+      fail($sformatf("line %0d: the table copy window was never checked", copy_line));
+    if (windows_checked > 0)
+      say($sformatf("%0d phase windows checked", windows_checked));
     if (test_name == "workload")
       report_throughput();
     finish_bench();
