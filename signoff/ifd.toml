@@ -123,3 +123,39 @@ reason = "address, data and direction are held from the request until the acknow
 scheme = "synchroniser"
 from = ["u_csr.core_rdata", "u_csr.core_slverr"]
 reason = "read data and error pass a bus synchronizer; the core registers them a clk cycle before it raises the acknowledge and holds them until the acknowledge falls, and the crossing bound of one clk period keeps them ahead of it, so every bit has settled when the synchronized acknowledge is seen"
+
+# Project checks
+[[fault]]
+name = "layout_fence_intruder"
+build = "sh tests/faults/layout_intruder.sh"
+command = "python3 scripts/check_layout.py build/ifd"
+says = "FAIL  fence membership"
+
+[[fault]]
+name = "fourstate_clear_reset"
+build = "sh tests/faults/fourstate_clear_reset.sh"
+command = "make fourstate"
+says = "fourstate: FAIL, error count"
+
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/scan_order.py"
+command = "scripts/scan_shift.sh build/ifd build/ifd/6_final.odb"
+says = "cells hold the wrong bit"
+needs = ["build/ifd/6_final.odb"]
+release = true
+
+[[fault]]
+name = "clock_port_register"
+build = "openroad -no_init -threads 2 -exit tests/faults/clock_port_register.tcl"
+command = "IFD_BUILD=build/ifd IFD_STAGE=4_cts IFD_CORNER=slow IFD_SPEF=none FLOW_HOME=/opt/orfs/flow openroad -no_init -threads 2 -exit flow/scripts/clock_report.tcl"
+says = "port registers of clk over 44.4 ps"
+needs = ["build/ifd/4_cts.odb"]
+
+[[fault]]
+name = "ir_weak_grid"
+build = "openroad -no_init -threads 2 -exit tests/faults/ir_weak_grid.tcl"
+command = "IFD_BUILD=build/ifd FLOW_HOME=/opt/orfs/flow openroad -no_init -threads 2 -exit flow/scripts/ir_estimate.tcl"
+says = "IR estimate: FAIL"
+needs = ["build/ifd/3_place.odb"]
+release = true

@@ -1,7 +1,6 @@
 # Clock tree report, one corner a session
 
 source flow/scripts/libraries.tcl
-source flow/scripts/scan_common.tcl
 source flow/scripts/stage_common.tcl
 set build $::env(IFD_BUILD)
 set stage $::env(IFD_STAGE)
@@ -17,23 +16,49 @@ read_sdc constraints/ifd_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[string match 6_* $stage]} {
-  read_spef $::env(IFD_SPEF)/[dict get {slow SS fast FF} $corner].spef
+  read_spef $::env(IFD_SPEF)/[dict get {slow SS typical TT fast FF} $corner].spef
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
-
-# Collect the port registers
 set block [ord::get_db_block]
-set port_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
-    continue
+
+# Find the registers of a clock on port paths
+# This is the set that the port budgets cover: every register that an input
+# reaches or an output is reached from, through any logic, scan_in and
+# scan_out included. Leave out the registers that only rst_n and presetn
+# reach, because their budgets are replaced by crossing bounds that ignore
+# the clock latency.
+set crossing_inputs {rst_n presetn}
+proc port_path_registers {clock crossing_inputs} {
+  set data_pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
   }
-  foreach inst [port_registers $bterm] {
-    dict set port_pins [$inst getName] [$bterm getName]
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
   }
+  set registers {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $crossing_inputs} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $data_pins [get_full_name $pin]]} {
+        dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] [get_full_name $port]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[dict exists $clock_pins [get_full_name $pin]]} {
+        dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] [get_full_name $port]
+      }
+    }
+  }
+  return $registers
 }
 
 # Report insertion delay, spread and the port registers against the mean
@@ -44,7 +69,8 @@ set file [open $build/reports/${stage}_clock_$corner.txt w]
 puts $file [format "%-6s %-6s %7s %8s %8s %8s %9s" clock corner sinks min_ps mean_ps max_ps spread_ps]
 set period_ps [dict create clk 888.889 pclk 5000.0]
 set port_lines {}
-set macro_lines {}
+set macros {}
+set failures {}
 set latencies [::clock_arrival::latencies]
 foreach clock {clk pclk} {
   set arrivals {}
@@ -63,38 +89,99 @@ foreach clock {clk pclk} {
     $minimum $mean $maximum [expr {$maximum - $minimum}]]
 
   # Port registers
+  set limit [expr {max(0.05 * [dict get $period_ps $clock], 30.0)}]
   set worst 0.0
   set worst_name none
   set count 0
-  dict for {name port} $port_pins {
+  set over 0
+  dict for {name port} [port_path_registers $clock $crossing_inputs] {
     if {![dict exists $arrivals $name]} {
       continue
     }
     incr count
     set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {abs($offset) > $limit} {
+      incr over
+    }
     if {abs($offset) > abs($worst)} {
       set worst $offset
       set worst_name "$name ($port)"
     }
   }
-  set limit [expr {max(0.05 * [dict get $period_ps $clock], 30.0)}]
-  lappend port_lines [format "%-6s %-6s %5d port registers, worst %+7.1f ps from the mean (limit %.1f) at %s" \
-    $clock $corner $count $worst $limit $worst_name]
+  set verdict [expr {$count && !$over ? "PASS" : "FAIL"}]
+  lappend port_lines [format "%s  %-6s %-6s %5d port registers, worst %+7.1f ps from the mean (limit %.1f), %d over, at %s" \
+    $verdict $clock $corner $count $worst $limit $over $worst_name]
+  if {!$count} {
+    lappend failures "$clock has no port registers"
+  } elseif {$over} {
+    lappend failures [format "%d port registers of %s over %.1f ps" $over $clock $limit]
+  }
 
   # SRAM clock pins
   dict for {name arrival} $arrivals {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      lappend macro_lines [format "%-6s %-6s SRAM %-40s %7.1f ps, %+7.1f from the mean" \
-        $clock $corner $name $arrival [expr {$arrival - $mean}]]
+      lappend macros [list $clock $name $arrival [expr {$arrival - $mean}]]
     }
   }
 }
+
+# Clock pin slew
+# The 60 ps limit holds at the typical corner only, so the other corners
+# report their worst pin without a verdict. The SRAM clock pins are left
+# out, as in sign-off's count, and their slew is listed with their arrival.
+set slew_limit_ps 60.0
+set worst_slew 0.0
+set worst_pin none
+set slew_pins 0
+set slew_over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set macro_slews([[[sta::sta_to_db_pin $pin] getInst] getName]) $slew
+    continue
+  }
+  incr slew_pins
+  if {$slew > $slew_limit_ps} {
+    incr slew_over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$corner eq "typical"} {
+  set verdict [expr {$slew_pins && !$slew_over ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    lappend failures "$slew_over of $slew_pins clock pins over $slew_limit_ps ps"
+  }
+} else {
+  set verdict "INFO"
+}
+set slew_line [format "%s  clock pin slew %-6s worst %.1f ps at %s, %d of %d pins over %.0f ps (limit at typical only)" \
+  $verdict $corner $worst_slew $worst_pin $slew_over $slew_pins $slew_limit_ps]
+
+# Write the report
+set macro_lines {}
+foreach macro $macros {
+  lassign $macro clock name arrival offset
+  set slew [expr {[info exists macro_slews($name)] ? [format %.1f $macro_slews($name)] : "none"}]
+  lappend macro_lines [format "%-6s %-6s SRAM %-40s %7.1f ps, %+7.1f from the mean, slew %s ps" \
+    $clock $corner $name $arrival $offset $slew]
+}
 puts $file ""
 puts $file [join $port_lines \n]
+puts $file $slew_line
 puts $file ""
 puts $file [join $macro_lines \n]
 puts $file ""
 close $file
 report_clock_skew -setup -digits 1 >> $build/reports/${stage}_clock_$corner.txt
 puts [exec cat $build/reports/${stage}_clock_$corner.txt]
+
+# Fail on a missed limit
+if {[llength $failures]} {
+  puts "clock report: FAIL, [join $failures {, }]"
+  exit 1
+}
+puts "clock report: PASS at $corner"

@@ -3,6 +3,7 @@
 source flow/scripts/libraries.tcl
 set build $::env(IFD_BUILD)
 set reports $build/reports
+file mkdir $reports
 set supply 0.7
 
 # Read the placed design at the typical corner
@@ -40,6 +41,13 @@ report_power > $reports/3_place_power.rpt
 # One point where each M9 strap of the rail crosses one of its M8 straps,
 # which is every 50 um along the strap, the size of the crossing. A point
 # between the crossings would feed through 25 um of thin M9 first.
+# Screen the grid
+# At the tool's default activity the block draws about 105 mW, 2.4 times the
+# 44.5 mW of the workload that sign-off's 3% limit is judged at, and the
+# estimate read 7.1% on a sound grid. The screen is 8% at that activity, so
+# that it catches a broken grid or missing feed points, not the limit.
+set screen_limit 8.0
+set misses {}
 set results {}
 foreach net_name {VDD VSS} {
   set voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
@@ -89,6 +97,9 @@ foreach net_name {VDD VSS} {
   close $stream
   lappend results [format "%s worst drop %.1f mV, %.2f%% of %.1f V" $net_name [expr {1e3 * $worst}] \
     [expr {100 * $worst / $supply}] $supply]
+  if {100 * $worst / $supply > $screen_limit} {
+    lappend misses $net_name
+  }
 }
 
 set stream [open $reports/3_place_ir.txt w]
@@ -97,3 +108,8 @@ foreach line $results {
   puts $stream $line
 }
 close $stream
+if {[llength $misses]} {
+  puts "IR estimate: FAIL, $misses above the $screen_limit% screen"
+  exit 1
+}
+puts "IR estimate: pass, both rails under the $screen_limit% screen"

@@ -1,0 +1,19 @@
+# deliberate test bug for the clock report
+# Moves the clock pin of the evt_tvalid register off its leaf buffer onto
+# the clk port net, so the register misses the whole tree delay.
+
+read_db build/ifd/4_cts.odb
+set block [ord::get_db_block]
+set register [$block findInst {u_output/evt_tvalid$_SDFFE_PP0P_}]
+if {$register eq "NULL"} {
+  error "no evt_tvalid register"
+}
+
+# Connect its clock pin to the port net
+set clock_pin [$register findITerm CLK]
+set leaf [$clock_pin getNet]
+$clock_pin disconnect
+$clock_pin connect [$block findNet clk]
+puts "planted: evt_tvalid register moved from [$leaf getName] to clk"
+
+write_db build/ifd/4_cts.odb

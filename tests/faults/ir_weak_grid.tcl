@@ -1,0 +1,20 @@
+# Deliberate test bug: a weakened power grid for the IR estimate
+# Every M9 strap of VDD but the first is removed from the placed database,
+# so that the rail is fed at a few points along one strap only.
+read_db build/ifd/3_place.odb
+set straps {}
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      lappend straps $box
+    }
+  }
+}
+if {[llength $straps] < 2} {
+  error "VDD has [llength $straps] M9 straps"
+}
+foreach box [lrange $straps 1 end] {
+  odb::dbSBox_destroy $box
+}
+puts "Weak grid: [expr {[llength $straps] - 1}] of [llength $straps] VDD straps on M9 removed"
+write_db build/ifd/3_place.odb
