@@ -3,91 +3,410 @@ Integration notes
 
 The interference detector is delivered as a hard block for the DFE. The
 chip carries two instances, each watching four of the eight receive
-chains. This page lists what you need to place, connect and time an
+chains. This page gives what you need to place, connect, power and time an
 instance. Ports and registers are in :doc:`interface`, the outline and pin
 plan in :doc:`floorplan`.
+
+Figures marked main-4 come from run main-4 and its final database (see
+*Clean checkout through make signoff (main-4)*). That run is not signed
+off, and its figures will be replaced by those of the next run. Timing
+through the SRAMs rests on their typical-only views and is an estimate.
 
 Placement
 ---------
 
-The block abuts the DFE on its south edge. Both streams leave on that edge
-in the DFE's pin order, west to east: ``bin_tdata[0]`` to ``bin_tdata[95]``,
-``bin_tvalid``, ``bin_tlast``, then ``evt_tdata[0]`` to ``evt_tdata[127]``,
-``evt_tvalid``, ``evt_tlast`` and ``evt_tready``. Clocks, resets, APB and scan
-are on the west edge. The pin order file is ``flow/pin_order.txt``. Signals
-use M1 to M7 only, and the chip's power straps on M8 and M9 may run over the
-whole block.
+The block is 261.36 x 130.68 um. It abuts the DFE on its south edge, and
+both streams cross that edge. Clocks, resets, APB and scan enter on the
+west edge. Leave the west edge free for those routes. The other two edges
+carry no pins.
+
+Signals use M1 to M7 only. The abstract blocks M1 to M7 from the origin to
+259.21 x 128.92 um, the extent of the block's own shapes, so a band of
+about 2.1 um along the east and north edges is open on every layer. Keep
+your routes out of that band, or give the block a halo. On M8 and M9 the
+abstract declares only the block's own straps (see Power), so your straps
+on those layers can run over the whole block where they line up with
+them.
+
+Pin order
+---------
+
+The pin order file, ``pin_order.txt`` among the views, gives each pin's
+edge and its position along it, counted from the west on the south edge
+and from the north on the west edge. Every pin is 0.024 um wide and reaches
+0.5 um into the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 8 12 20
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Pitch (main-4)
+     - Span (main-4)
+   * - South
+     - ``bin_tdata[0]`` to ``bin_tdata[95]``, ``bin_tvalid``, ``bin_tlast``,
+       ``evt_tdata[0]`` to ``evt_tdata[127]``, ``evt_tvalid``,
+       ``evt_tlast``, ``evt_tready``
+     - M5
+     - 1.104 um
+     - x = 4.81 to 256.52 um
+   * - West
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``paddr``, ``psel``,
+       ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - M4
+     - 0.24 um
+     - y = 40.48 down to 16.00 um
+
+Each bus runs from bit 0 in the direction of the count, west to east on
+the south edge and north to south on the west edge. Put the DFE's pins in
+the same order, so that the 229 stream nets cross the abutment without a
+detour.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 40 24 24
 
-   * - Port
+   * - Clock
      - What the chip must supply
+     - Insertion at SS, min / mean / max (main-4)
+     - Insertion at FF, min / mean / max (main-4)
    * - ``clk``
-     - 1.125 GHz core clock, from the DFE's clock tree
+     - 1.125 GHz (888.889 ps) core clock, from the DFE's clock tree
+     - 295.5 / 332.2 / 379.4 ps
+     - 185.3 / 206.1 / 241.4 ps
    * - ``pclk``
      - 200 MHz APB clock, asynchronous to ``clk``
+     - 98.4 / 106.0 / 112.8 ps
+     - 57.8 / 64.3 / 68.0 ps
+
+Insertion runs from the clock port to every register's clock pin, 10,046
+sinks on ``clk`` and 208 on ``pclk``, with the constraints' BUFx4 driver in
+front of the port (``make clock-report`` on the final database with
+sign-off's parasitics). The mean is the figure that the port budgets count
+from. The timing models carry the same trees without the driver as their
+clock-tree arcs, 269.1 to 371.2 ps at SS and 173.5 to 237.7 ps at FF on
+``clk`` (main-4 views). The port budgets assume that the DFE's registers
+are clocked at the block's mean arrival. If your tree reaches them earlier
+or later, the difference comes out of the budgets.
+
+Both resets are asynchronous and active low. Each is synchronized by two
+flops in its own domain and used synchronously, so its clock must run while
+it is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Reset
+     - Shortest pulse
+     - What it resets
+     - Effect on the other domain
    * - ``rst_n``
-     - Core reset, asynchronous, synchronized inside. Hold it for at least
-       three ``clk`` cycles.
+     - three ``clk`` cycles
+     - The whole core: settings, class tables, counters, history, any
+       queued record. The core then writes every SRAM word to zero (256
+       ``clk`` cycles) and waits for a TLAST.
+     - The APB interface keeps running. Accesses end with ``pslverr`` until
+       the clear has finished, and an access in flight may complete or
+       fail, depending on whether the core's acknowledge crossed back first.
    * - ``presetn``
-     - APB reset, asynchronous, synchronized inside. Hold it for at least one
-       ``pclk`` cycle.
+     - one ``pclk`` cycle
+     - The APB interface only. ``pready`` is low while it is in reset.
+     - The core keeps running, and settings, tables, dumps and
+       integrations are unchanged. The first access after the reset waits
+       up to six ``pclk`` cycles while the interface resynchronizes.
 
-In scan shift the tester drives ``clk`` and ``pclk`` with one 100 MHz clock.
-The one scan chain that holds the ``pclk`` flops crosses to ``clk`` flops
-through a lock-up latch, so the two clock ports may arrive apart by up to
-about half a shift period.
+An access that the master abandons under ``presetn`` may still be
+performed, and one that it holds may be performed twice. The cases are
+listed in :doc:`interface`, section Resets and the table before it.
 
-Timing budgets
---------------
+Port timing
+-----------
 
-The block is timed with 355 ps of input delay on the bin stream, 400 ps on
-the event stream in and out, and 2.5 ns on APB, each from the mean clock
-arrival at the port registers. The DFE must meet those budgets on its side.
-Port registers are placed next to their pins.
+Every stream and APB port is registered at its pin, except ``evt_tready``,
+which fans out to the 130 event port registers through a buffer tree. The
+block is timed with the budgets below outside it, each counted from the
+block's mean clock arrival at the corner. Your side of each path must fit in
+its budget, with the DFE's drivers (BUFx2 on data inputs, BUFx4 on the
+clocks) and 4 fF on each output, as the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Group
+     - Ports
+     - Clock
+     - Budget
+     - Direction
+   * - Bin stream
+     - ``bin_tdata``, ``bin_tvalid``, ``bin_tlast``
+     - ``clk``
+     - 355 ps
+     - input
+   * - Event stream in
+     - ``evt_tready``
+     - ``clk``
+     - 400 ps
+     - input
+   * - Event stream out
+     - ``evt_tdata``, ``evt_tvalid``, ``evt_tlast``
+     - ``clk``
+     - 400 ps
+     - output
+   * - APB in
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 2.5 ns
+     - input
+   * - APB out
+     - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 2.5 ns
+     - output
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (``pclk`` for the chain that starts on ``pclk`` flops)
+     - 100 ps
+     - both
+
+The hold budget is zero for every group, so data may change at the mean
+arrival but not before. The scan ports carry nothing in functional operation,
+and their budget is nominal. ``rst_n`` and ``presetn`` are bounded to one
+``clk`` period into the first stage of their synchronizers, with no hold
+check. ``scan_mode`` and ``scan_en`` must stay low in functional operation.
+
+The block's own slack on these budgets, timed from the final database with
+sign-off's parasitics, one corner a session (main-4, ``make readback``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Group
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - Bin stream
+     - +256.4 ps
+     - +385.7 ps
+     - +61.2 ps
+     - +18.2 ps
+   * - Event stream in
+     - +5.8 ps
+     - +201.4 ps
+     - +90.9 ps
+     - +34.6 ps
+   * - Event stream out
+     - +246.1 ps
+     - +343.0 ps
+     - +72.6 ps
+     - +32.4 ps
+   * - APB in
+     - +2325.6 ps
+     - +2400.5 ps
+     - +40.4 ps
+     - +10.3 ps
+   * - APB out
+     - +2001.8 ps
+     - +2246.2 ps
+     - +373.6 ps
+     - +180.8 ps
+
+``evt_tready`` is the tight one. Its buffer tree leaves 5.8 ps of setup at
+SS, which is also the block's worst setup slack at sign-off (main-4), so do
+not spend more than its 400 ps outside the block.
+
+Hold margin for flat timing
+---------------------------
+
+Hold inside a block can read 4 to 6 ps worse when the chip is timed flat
+with its neighbours than when the block is timed alone. The block therefore
+targets at least +6 ps of hold at SS and FF at sign-off. Run main-4 left
++17.1 ps at SS but only +2.8 ps at FF, short of that target, so flat timing
+of that database can show hold misses of up to about 3 ps inside the block
+at FF. Time the block flat at FF before you freeze a chip around it.
 
 Power
 -----
 
-The block's static IR-drop limit of 3% per rail is its share of the chip's
-budget. It is analysed with feed points on the M9 straps every 50 um, the
-bump pitch assumed for the chip, and with the SRAM power that the
-specification gives for analysis (4 mW for the 256x256, 2.5 mW for each
-256x128, 2 mW for each 64x256). If the chip's bumps land elsewhere, the
-analysis must be repeated.
+The block's supply pins are its M9 straps, 1.6 um wide at a 50 um pitch.
+VDD straps stand at x = 39.66, 89.66, 139.66, 189.66 and 239.66 um, VSS
+straps 25 um to the west of each. The block's own M8 straps run
+horizontally at the same pitch, VDD at y = 39.66 and 89.66 um and VSS at
+y = 14.66, 64.66 and 114.66 um, and are declared in the abstract as
+obstructions. Run your M9 straps along the block's, so that your feed
+points land on them at the 50 um bump pitch.
+
+The block's static drop limit of 3% per rail is its share of the chip's
+budget, on top of your own grid's drop to the feed points. It is analysed
+with one feed point wherever an M9 strap of the rail crosses one of its M8
+straps, 10 points on VDD and 15 on VSS, which stand for the bumps at a
+50 um pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Block power, ``workload`` test
+     - 44.5 mW (estimate)
+     - main-4
+   * - Static drop on VDD
+     - 2.32% (16.2 mV), estimate
+     - main-4
+   * - Static drop on VSS
+     - 1.53%, estimate
+     - main-4
+   * - SRAM power in the analysis
+     - 4 mW for HIST (256x256), 2.5 mW each for SPG and CYC0 (256x128),
+       2 mW each for MAT0 and MAT1 (64x256), 13 mW in all
+     - specification, estimate
+
+The SRAM figures come from the specification, because the SRAM views give
+no power, so the block power and both drops are estimates. If your bumps
+land elsewhere, or your straps reach the block through fewer points, the
+analysis must be repeated with your feed points.
+
+Scan
+----
+
+Every flop is a mux-scan flop, and the 10,248 flops form eight chains of
+1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-4). Chain 6
+starts with the 207 ``pclk`` flops and crosses to its 1,074 ``clk`` flops
+through ``scan_lockup_latch``, a latch on ``pclk`` that is transparent while
+``pclk`` is low. Every scan cell inverts, so ``scan_out`` is inverted
+whenever a chain's length is odd, as it is for all eight. The chain order is
+in the build's ``reports/3_place_scan_chains.txt``, and :doc:`scan` gives
+the shift procedure.
+
+In shift, ``scan_mode`` and ``scan_en`` are high and the tester drives
+``clk`` and ``pclk`` with one 100 MHz clock. The shift constraints allow
+5 ns of input and output delay around the mean ``clk`` arrival. The latch
+lets the two clock ports arrive up to half a shift period apart, and
+``make scan-shift`` flushed all eight chains both with the clocks together
+and with ``clk`` 3 ns behind ``pclk`` (main-4). Hold in shift was +17.1 ps
+at SS and +2.8 ps at FF (main-4).
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/ifd/views`` after a
-sign-off run, because it takes that run's parasitics.
+``make views`` writes the views into ``build/ifd/views`` after a sign-off
+run, because it takes that run's parasitics. It runs four OpenROAD
+sessions: one for each timing model, so that each has only its own corner
+loaded, and one for each mode's SDC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
    * - File
-     - Contents
-   * - ``ifd.gds``, ``ifd.lef``
-     - layout and abstract of the final database
+     - Contents and source
+   * - ``ifd.gds``
+     - the layout, copied from the final GDS, with empty SRAM cells because
+       the fakeram macros have no layout
+   * - ``ifd.lef``
+     - the abstract of the final database. M1 to M7 are blocked over the
+       block, M8 carries the block's five straps as obstructions, and M9
+       only the ten supply pins
    * - ``ifd.v``
-     - the final netlist
-   * - ``ifd_func.sdc``
-     - the functional constraints as the final database reads them
+     - the final netlist, with scan and every repair buffer
+   * - ``ifd_func.sdc``, ``ifd_shift.sdc``
+     - the two modes' constraints as read on the final database, with
+       sign-off's parasitics at SS, so each port delay names the register
+       nearest the mean arrival as its reference pin
    * - ``ifd_slow.lib``, ``ifd_fast.lib``
-     - timing models at SS and FF, each written in a session with only its
-       corner loaded
+     - timing models at SS and FF on sign-off's parasitics, written from the
+       functional constraints with every ``set_driving_cell`` left out and
+       no input transition, so your own driver is counted once
    * - ``ifd_slow.spef``, ``ifd_fast.spef``
      - sign-off's parasitics at SS and FF, which are equal because ASAP7 has
        one set of extraction rules
    * - ``pin_order.txt``
      - the pin order of the south and west edges
 
-The timing models are written with no input transition on the ports, so
-the chip's own drivers are counted only once. The SRAMs' views are typical
-only, so arcs through them are estimates.
+The abstract and both timing models carry no date and come out the same
+from the same database, so they can be compared with committed copies.
+
+The timing models have no on-chip variation inside them.
+``write_timing_model`` writes the same model with and without the 5% and
+10% derates loaded, so every setup and hold arc lacks the derate on the
+block's internal clock and data paths. Your own global derate reaches only
+the models' clock-to-output arcs. The models also count the SRAMs from
+their typical-only views, so every arc that passes an SRAM is an estimate.
+For sign-off of the interface, time the block flat (``ifd.v`` with
+``ifd_<corner>.spef`` and ``ifd_func.sdc``), or take the read-back
+differences below as margin.
+
+Read-back
+---------
+
+``make readback`` reads the views as the chip would, one corner a session.
+It reads the ASAP7 technology and cell LEFs, ``ifd.lef``, the cell Liberty
+of the corner, ``ifd_<corner>.lib`` and a wrapper that instantiates one
+``ifd`` with every port brought out (``tests/readback/ifd_wrapper.v``).
+It then applies ``ifd_func.sdc`` to the wrapper. Each port delay's
+reference pin is replaced by that register's clock arrival in the block,
+the crossing exceptions and the SRAM derates are left out, and the global
+derates stay. A second session a corner times the block itself from the
+final database and sign-off's parasitics, and measures those arrivals.
+
+The read-back fails when a port group misses its budget on the views, when
+the SDC gives a port another budget, when a pin is on another edge or out
+of the pin file's order, or when a port lacks its setup, hold or
+clock-to-output arc. The table gives the slack on the views and its
+difference from the block's own slack (views minus block), on the main-4
+database with the views of the current ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - Bin stream
+     - +281.5 (+25.2)
+     - +394.3 (+8.6)
+     - +85.1 (+23.9)
+     - +35.7 (+17.4)
+   * - Event stream in
+     - +39.5 (+33.8)
+     - +215.6 (+14.2)
+     - +115.3 (+24.4)
+     - +52.8 (+18.2)
+   * - Event stream out
+     - +239.3 (-6.8)
+     - +344.7 (+1.7)
+     - +102.6 (+30.0)
+     - +44.6 (+12.2)
+   * - APB in
+     - +2334.2 (+8.6)
+     - +2405.0 (+4.5)
+     - +51.5 (+11.1)
+     - +15.5 (+5.2)
+   * - APB out
+     - +1992.3 (-9.4)
+     - +2242.3 (-3.8)
+     - +402.2 (+28.6)
+     - +194.4 (+13.6)
+
+All figures are in ps. Every group met its budget at both corners, all 229
+south and 103 west pins stood in order on their edges, and no arc was
+missing. The views read up to 34 ps more setup slack and up to 30 ps more
+hold slack than the block has, the size of the missing 5% derate on a
+330 ps clock tree at SS. Subtract the difference from the views' slack, or
+time flat, wherever a group comes near its budget. ``evt_tready`` at SS is
+such a case: the views give +39.5 ps where the block has +5.8 ps.
