@@ -25,8 +25,8 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report grt route eco final gds views signoff scan-shift layout-report check-layout ir-estimate early \
-        cases cases-check model-test bench fourstate ci clean
+.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views signoff scan-shift layout-report check-layout ir-estimate early \
+        readback cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
 $(shell mkdir -p $(BUILD) && (echo $(LANES) | cmp -s - $(BUILD)/lanes.txt || echo $(LANES) > $(BUILD)/lanes.txt))
@@ -60,7 +60,7 @@ $(BUILD)/2_floorplan.png: $(BUILD)/2_floorplan.odb flow/scripts/floorplan_image.
 place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan_insert.tcl \
-                      flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl \
+                      flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl flow/scripts/scan_enable_tree.tcl \
                       flow/scripts/fence_group.tcl flow/scripts/libraries.tcl \
                       flow/scripts/stage_common.tcl
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/3_place.log flow/scripts/place.tcl
@@ -79,9 +79,17 @@ STAGE ?= 4_cts
 SIGNOFF_SPEF ?= $(CURDIR)/build/signoff/ifd/parasitics
 
 clock-report: $(BUILD)/$(STAGE).odb flow/scripts/clock_report.tcl
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  IFD_BUILD=$(BUILD) IFD_STAGE=$(STAGE) IFD_CORNER=$$corner IFD_SPEF=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) -log $(BUILD)/clock_report_$$corner.log flow/scripts/clock_report.tcl || exit 1; \
+	done
+
+# Nets with more than 32 loads or a load pin above 85% of the slew limit,
+# one corner a session, on the stage's estimates or, once routed, on SPEF
+slew-survey: $(BUILD)/$(STAGE).odb flow/scripts/slew_survey.tcl
+	for corner in slow fast; do \
+	  IFD_BUILD=$(BUILD) IFD_STAGE=$(STAGE) IFD_CORNER=$$corner IFD_SPEF=$(SIGNOFF_SPEF) \
+	    $(OPENROAD) -log $(BUILD)/slew_survey_$$corner.log flow/scripts/slew_survey.tcl || exit 1; \
 	done
 
 # Global and detailed routing
@@ -96,24 +104,38 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/5_2_route.log flow/scripts/detail_route.tcl
 
 # ECO on the routed block, on sign-off's parasitics of its routes
-ECO_PARASITICS := $(BUILD)/eco_parasitics/parasitics
+# Two passes: the first mends clock pins, slow nets, setup and hold, and its
+# new wires are extracted again for the second, which repairs what the new
+# routes moved. Each pass routes only the nets it changed.
+eco: $(BUILD)/5_4_eco.odb
 
-eco: $(BUILD)/5_3_eco.odb
+define eco_pass
+$(BUILD)/$(2)_parasitics/parasitics/SS.spef: $(BUILD)/$(1).odb
+	signoff run signoff/ifd.toml --only parasitics -D odb=$$< --out $(BUILD)/$(2)_parasitics -j $(THREADS)
+	test -s $$@ && test -s $(BUILD)/$(2)_parasitics/parasitics/FF.spef
 
-$(ECO_PARASITICS)/SS.spef: $(BUILD)/5_2_route.odb
-	signoff run signoff/ifd.toml --only parasitics -D odb=$< --out $(BUILD)/eco_parasitics -j $(THREADS)
-	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
+$(BUILD)/$(2).odb: $(BUILD)/$(1).odb $(BUILD)/$(2)_parasitics/parasitics/SS.spef flow/scripts/eco.tcl \
+                   flow/scripts/eco_route.tcl flow/scripts/stage_common.tcl
+	IFD_BUILD=$(BUILD) IFD_ECO_IN=$(1) IFD_ECO=$(2) IFD_PARASITICS=$(BUILD)/$(2)_parasitics/parasitics \
+	  $(OPENROAD) -log $(BUILD)/$(2).log flow/scripts/eco.tcl
+	for attempt in 1 2 3 4; do \
+	  IFD_BUILD=$(BUILD) IFD_ECO=$(2) IFD_ECO_ATTEMPT=$$$$attempt \
+	    $(OPENROAD) -log $(BUILD)/$(2)_route_$$$$attempt.log flow/scripts/eco_route.tcl; \
+	  status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  if [ $$$$status -ne 3 ] || [ $$$$attempt -eq 4 ]; then exit 1; fi; \
+	done
+	test -s $$@
+endef
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_PARASITICS)/SS.spef flow/scripts/eco.tcl \
-                      flow/scripts/stage_common.tcl
-	IFD_BUILD=$(BUILD) IFD_PARASITICS=$(ECO_PARASITICS) \
-	  $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/scripts/eco.tcl
+$(eval $(call eco_pass,5_2_route,5_3_eco))
+$(eval $(call eco_pass,5_3_eco,5_4_eco))
 
 # Fill, final database and GDS
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/scripts/final.tcl
-	IFD_BUILD=$(BUILD) IFD_ROUTED=5_3_eco IFD_RESULTS=$(ORFS_RESULTS) \
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/scripts/final.tcl
+	IFD_BUILD=$(BUILD) IFD_ROUTED=5_4_eco IFD_RESULTS=$(ORFS_RESULTS) \
 	  $(OPENROAD) -log $(BUILD)/6_final.log flow/scripts/final.tcl
 
 # The fakeram macros have no layout, only their LEF abstracts.
@@ -141,14 +163,31 @@ ir-estimate: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ifd.toml --early $(BUILD)/3_place.odb -j $(THREADS)
 
-# Hand-off views: LEF, netlist, SDC, and SPEF and Liberty at SS and FF
-views: $(BUILD)/6_final.odb flow/scripts/views.tcl
-	for corner in slow fast; do \
-	  IFD_BUILD=$(BUILD) IFD_CORNER=$$corner IFD_SPEF=$(SIGNOFF_SPEF) \
-	    $(OPENROAD) -log $(BUILD)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+# Hand-off views: GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty
+# at SS and FF, one session for each timing model and each SDC
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/libraries.tcl \
+       constraints/ifd_func.sdc constraints/ifd_shift.sdc constraints/ifd_common.tcl
+	for view in slow fast func shift; do \
+	  IFD_BUILD=$(BUILD) IFD_VIEW=$$view IFD_SPEF=$(SIGNOFF_SPEF) \
+	    $(OPENROAD) -log $(BUILD)/views_$$view.log flow/scripts/views.tcl || exit 1; \
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/ifd.gds
 	cp flow/pin_order.txt $(BUILD)/views/
+
+# Read the views back on a wrapper as the chip would, one corner a session
+# The block part times the final database itself for the comparison, and
+# READBACK_PARTS=views reuses its figures. Both corners run before it fails.
+READBACK_PARTS ?= block views
+
+readback: flow/scripts/view_readback.tcl tests/readback/ifd_wrapper.v
+	status=0; \
+	for corner in slow fast; do \
+	  for part in $(READBACK_PARTS); do \
+	    IFD_BUILD=$(BUILD) IFD_CORNER=$$corner IFD_PART=$$part IFD_SPEF=$(SIGNOFF_SPEF) \
+	      $(OPENROAD) -log $(BUILD)/readback_$${part}_$$corner.log flow/scripts/view_readback.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the final netlist
 # The second run clocks clk 3 ns behind pclk, which only the lock-up latch
@@ -168,6 +207,7 @@ signoff:
 	status=0; \
 	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views THREADS=$(THREADS) || status=1; \
+	$(MAKE) readback THREADS=$(THREADS) || status=1; \
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \

@@ -78,6 +78,47 @@ reach their flops at different times. The latch holds the bit of the last
 half a shift period (5 ns) later than the ``pclk`` flops without a hold race.
 The latch does not invert, and it adds no shift cycle.
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches 10,248 flops and 121 clock gates. Left to the timing
+repair of the placement stage, it got a buffer tree whose leaves drove up
+to 61 ``SE`` pins each from a BUFx5 or BUFx6f. Once routed, those leaves
+stood at 240 to 265 ps at SS, and one of them passed the 320 ps slew limit
+after the ECO had routed it again (run main-4).
+
+The tree is therefore built by ``flow/scripts/scan_enable_tree.tcl`` right
+after the chains are stitched, before any repair. The loads are cut into
+compact clusters by halving the longer side of their bounding box at the
+median until no cluster holds more than 16 pins, and each cluster gets a
+leaf buffer at its centre. The leaves are grouped the same way under branch
+buffers, and the branches under trunk buffers. The input buffer then drives
+the trunks, and the timing repair buffers that last net like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads each
+     - Count (run main-5)
+   * - Leaf
+     - BUFx4f
+     - up to 16 pins, 11 in practice
+     - 1,024
+   * - Branch
+     - BUFx8
+     - up to 10 leaves, 8 in practice
+     - 128
+   * - Trunk
+     - BUFx12f
+     - up to 8 branches
+     - 16
+
+A leaf then carries about 10 pins and a short wire, so its slew stays far
+below the limit whatever the router does with it. The 237 buffers that
+synthesis had left on ``scan_en`` are removed. The tree adds about 930 cells.
+
 Polarity
 --------
 

@@ -129,6 +129,33 @@ planted copy gave:
    chain 3: 2 cells hold the wrong bit
    scan_shift: FAIL, 7 of 8 chains shift correctly over 1441 cycles
 
+View read-back
+--------------
+
+The read-back of the hand-off views (``make readback``) reads the views
+that ``make views`` writes after the sign-off run, so it has no fault entry:
+a planted copy made before the views exist would fail on the clean copy as
+well. It was run on copies of the main-4 views instead, each with one fault
+planted by a script under ``tests/readback``, and failed on both with exit
+status 2. The clean views passed (229 south and 103 west pins in order, no
+arc missing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted by
+     - Fault
+     - Printed
+   * - ``move_pin.py``
+     - ``bin_tdata[5]`` and ``bin_tdata[6]`` swapped in the abstract
+     - ``FAIL: south edge: bin_tdata[6] stands where the pin order puts bin_tdata[5]``
+   * - ``drop_arc.py``
+     - the hold arc of ``evt_tready`` removed from the SS Liberty
+     - ``FAIL: arc missing: hold of evt_tready from clk``
+
+A hand-edited copy of the func SDC with a 450 ps budget on ``evt_tready``
+failed as well, on the budget check and on a slack of -10.5 ps.
+
 Not covered
 -----------
 

@@ -5,16 +5,18 @@ source flow/scripts/scan_common.tcl
 source flow/scripts/fence_group.tcl
 source flow/scripts/stage_common.tcl
 set build $::env(IFD_BUILD)
+set routed $::env(IFD_ECO_IN)
+set stage $::env(IFD_ECO)
 set reports $build/reports
-set step_file $reports/5_3_eco_steps.txt
-file delete {*}[glob -nocomplain $reports/5_3_eco*]
+set step_file $reports/${stage}_steps.txt
+file delete {*}[glob -nocomplain $reports/${stage}_*]
 
 # Read the routed block with sign-off's parasitics
 # Extraction in a session with both corners loaded read 80 ps better setup
 # and 47 ps worse hold than sign-off on the same routes, whereas sign-off's
 # SPEF, read for each corner, gives its slack to the picosecond.
 read_corner_libraries {slow fast}
-read_db $build/5_2_route.odb
+read_db $build/$routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/ifd_func.sdc
 find_strip
@@ -235,9 +237,9 @@ dict for {net slew} $slow_nets {
 # the limit at FF, so slow nets only get stronger drivers, whose wires are
 # already extracted.
 set_max_transition 290 [current_design]
-report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_slew_before.rpt
+report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_before.rpt
 set slow_drivers {}
-foreach line [split [exec cat $reports/5_3_eco_slew_before.rpt] \n] {
+foreach line [split [exec cat $reports/${stage}_slew_before.rpt] \n] {
   if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
     set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]] getNet]
     set driver [driver_of $net]
@@ -255,11 +257,11 @@ foreach inst [lsort -unique $slow_drivers] {
   replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_$flavour
   step_report "Slow net: driver [$inst getName] from $master to BUFx24_ASAP7_75t_$flavour"
 }
-report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_slew_after.rpt
+report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_after.rpt
 report_slack design
 repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
 report_slack setup
-repair_timing -hold -hold_margin 10 -setup_margin 2 -max_buffer_percent 2
+repair_timing -hold -hold_margin 13 -setup_margin 2 -max_buffer_percent 2
 report_slack hold
 
 # Legalize only what changed
@@ -281,7 +283,7 @@ set_strip partial
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_legal 5_3_eco
+check_legal $stage
 
 # Count the changed cells and nets
 set changed {}
@@ -307,41 +309,22 @@ foreach net [$block getNets] {
   }
 }
 set dirty [lsort -unique $dirty]
-set file [open $reports/5_3_eco_cells.txt w]
+set file [open $reports/${stage}_cells.txt w]
 foreach inst $changed {
   puts $file [format "%-50s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
     {*}[lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
 }
 close $file
 step_report [format "ECO: %d cells new, resized or moved, %d nets changed" [llength $changed] [llength $dirty]]
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-write_db $build/5_3_eco_placed.odb
-if {[info exists ::env(IFD_ECO_STOP)]} {
-  report_slack placed
-  report_check_types -max_slew -violators -digits 1 > $reports/5_3_eco_placed_slew.rpt
-  exit
-}
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Route every net again from its guides
-# On the routed block the router works out pin access with the old wires in
-# place, and it stopped twice on an untouched flop's D pin without an access
-# point (DRT-1231). From the guides alone it finds access as it did in the
-# first detailed route.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+# Keep the changed nets for the router
+set file [open $reports/${stage}_nets.txt w]
+foreach net $dirty {
+  puts $file [$net getName]
 }
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-set violations 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $reports/5_3_eco_drc.rpt]]
-}
-step_report "Detailed route: $violations violations"
-
-# Report timing on the old wires and the new estimates
-report_stage 5_3_eco
-
-write_db $build/5_3_eco.odb
-puts "Wrote $build/5_3_eco.odb"
+close $file
+write_db $build/${stage}_placed.odb
+report_slack placed
+report_check_types -max_slew -violators -digits 1 > $reports/${stage}_placed_slew.rpt
+puts "Wrote $build/${stage}_placed.odb"

@@ -28,14 +28,15 @@ estimate_parasitics -global_routing
 report_slack routed
 
 # Repair on the routed wires
-# Repairs change the placement, so the routes of the touched nets are
-# redone incrementally around them.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# The repairs run outside an incremental route and the block is routed
+# again after them. Inside one, with the fanout rule in force, the closing
+# incremental route stopped on GRT-0228 (an edge usage of 65535).
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 legalize
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 report_slack repaired
 

@@ -157,8 +157,16 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_slack stitched
 
+# Build the scan-enable tree
+source flow/scripts/scan_enable_tree.tcl
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout
-repair_design -slew_margin 10 -cap_margin 10
+# A strong buffer drove up to 121 loads after repair with no fanout rule,
+# and such nets came within 15 ps of the slew limit once routed. A fanout
+# of 32 and a 20% slew margin leave room for routing and the ECO.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 report_slack design
 
 # Legalize

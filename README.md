@@ -162,15 +162,31 @@ folder outside the checkout if you want the results to survive it.
   rules, so both SPEF files are equal.
 - **Scan.** The shift simulation has no real delays and simulates no
   capture. Shift-mode hold rests on the sign-off timing.
-- **Mutant survivors.** Three mutants survive and are judged unreachable by
-  the testbench: 91 (`!pready` in the APB access, which needs a master that
-  breaks APB3), 101 (`!dump_lock` in the end-record send, which other logic
-  makes redundant) and 107 (the saturation of the records-replaced count at
-  65,535, which needs about 33.5 million cycles).
-- **Test timing.** Two directed phases (dump requests in the classifier
-  drain, and the table copy among the accesses after `presetn`) are placed
-  by measured latencies that the reference model does not check. An RTL or
-  APB timing change can move them out of place without a test failing.
+- **Mutant survivors.** Mutants 91, 101 and 107 survive the testbench.
+  Each has a SymbiYosys proof under `tests/mutants/` (see Mutant survivors
+  in the verification guide). The proof of 107 catches it: the
+  records-replaced count never falls except at reset, and saturating it in
+  simulation needs 33,554,432 cycles. The proof of 101 shows `!dump_lock`
+  redundant in the end-record send, and the proof of 91 shows that only a
+  master that breaks APB3 can tell `!pready` apart. The proofs are run by
+  hand, not by `make ci`.
+- **Test timing.** The two directed phases that were placed by measured
+  latency (dump requests in the classifier drain, and the table copy among
+  the accesses after `presetn`) now check from the ports that each request
+  fell inside its window, so a timing change fails the test. The check
+  showed that the `resets` phase had drifted one cycle out of its window,
+  and the phase was moved back. The late drain request keeps only 3 cycles
+  of margin.
+- **Model and RTL differences.** A reading of the interface guide against
+  the RTL found behaviour that the reference model does not follow and no
+  test reaches: an APB access cut by `presetn` is still performed by the
+  RTL (the model drops it, and a master that holds the access through
+  `presetn` gets it performed twice); STATUS bit 3 clears when the dump's
+  last beat leaves the dump unit, not when it is sent at the port, and
+  integrations may start again from then; STATUS bit 4 stays high once the
+  integrations-ended count has stopped at 65,535. The interface guide
+  states what the RTL does. The bench does not check `prdata` on writes
+  and errors, and no test wraps the integration number or the generation.
 - **Adder comparison.** Each adder form was placed once. The default form
   was neither routed nor simulated.
 - **SRAM models.** The fakeram views are typical only and derated by 10%;
