@@ -74,9 +74,9 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/shift
 	IFD_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/4_cts_shift.log flow/scripts/shift_hold.tcl
 
 # Insertion delay, skew and port registers, one corner a session
-# The final stage is read with the parasitics of the last sign-off run.
+# The final stage is read with sign-off's parasitics of the final database.
 STAGE ?= 4_cts
-SIGNOFF_SPEF ?= $(CURDIR)/build/signoff/ifd/parasitics
+SIGNOFF_SPEF ?= $(BUILD)/final_parasitics/parasitics
 
 clock-report: $(BUILD)/$(STAGE).odb flow/scripts/clock_report.tcl
 	for corner in slow typical fast; do \
@@ -163,10 +163,15 @@ ir-estimate: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ifd.toml --early $(BUILD)/3_place.odb -j $(THREADS)
 
+# Sign-off's parasitics of the final database, in a run of their own
+$(BUILD)/final_parasitics/parasitics/SS.spef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	signoff run signoff/ifd.toml --only parasitics --out $(BUILD)/final_parasitics -j $(THREADS)
+	test -s $@ && test -s $(BUILD)/final_parasitics/parasitics/FF.spef
+
 # Hand-off views: GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty
 # at SS and FF, one session for each timing model and each SDC
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/libraries.tcl \
-       constraints/ifd_func.sdc constraints/ifd_shift.sdc constraints/ifd_common.tcl
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SIGNOFF_SPEF)/SS.spef flow/scripts/views.tcl \
+       flow/scripts/libraries.tcl constraints/ifd_func.sdc constraints/ifd_shift.sdc constraints/ifd_common.tcl
 	for view in slow fast func shift; do \
 	  IFD_BUILD=$(BUILD) IFD_VIEW=$$view IFD_SPEF=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) -log $(BUILD)/views_$$view.log flow/scripts/views.tcl || exit 1; \
@@ -196,21 +201,21 @@ scan-shift: $(BUILD)/6_final.odb
 	scripts/scan_shift.sh $(BUILD) $(BUILD)/6_final.odb
 	scripts/scan_shift.sh --clk-lag 3 --work $(BUILD)/scan_shift/6_final_lag $(BUILD) $(BUILD)/6_final.odb
 
-# Everything from a clean checkout to GDS, the full sign-off and the
-# project's own checks. Every check runs, and the target fails if any did.
-# The views and the final clock report read sign-off's parasitics, so they
-# follow the sign-off run. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Everything from a clean checkout to GDS, the project's own checks and the
+# full sign-off. Every check runs, and the target fails if any did. The
+# views come first, so that sign-off can compare them with the committed
+# ones. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds check-layout THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views THREADS=$(THREADS) || status=1; \
 	$(MAKE) readback THREADS=$(THREADS) || status=1; \
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \
+	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Reference model, cases and the testbench

@@ -85,11 +85,13 @@ estimate_parasitics -placement
 report_slack budgets
 
 # Repair setup, then hold
-# Hold is repaired with 10 ps beyond the 8 ps uncertainty, for the change from
-# estimated to extracted wires.
+# Hold is repaired with 15 ps beyond the 8 ps uncertainty. Sign-off's
+# extraction of the routed block read fast-corner hold 9 ps below the
+# global-route estimate (run main-3), and the block must keep 6 ps at
+# sign-off for flat timing at the chip.
 repair_timing -setup -repair_tns 100
 report_slack setup
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 report_slack hold
 legalize
 estimate_parasitics -placement

@@ -229,8 +229,9 @@ dict for {net slew} $slow_nets {
 
 # Repair slew, setup and hold on the extracted wires
 # The margins cover the new routes of the changed nets and of their
-# neighbours. Hold repair runs last and may not take setup slack below the
-# setup margin.
+# neighbours, and the hold margin keeps the 6 ps that flat timing at the
+# chip may take. Hold repair runs last and may not take setup slack below
+# the setup margin.
 # Upsize the drivers of slow nets
 # repair_design here would buffer with new nets that have no wire in this
 # session (EST-0027). In the first trial it left a 100-load net 13 ps over
@@ -261,7 +262,7 @@ report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_after
 report_slack design
 repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
 report_slack setup
-repair_timing -hold -hold_margin 13 -setup_margin 2 -max_buffer_percent 2
+repair_timing -hold -hold_margin 11 -setup_margin 2 -max_buffer_percent 2
 report_slack hold
 
 # Legalize only what changed

@@ -34,7 +34,7 @@ report_slack routed
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 legalize
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
