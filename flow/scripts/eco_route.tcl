@@ -49,6 +49,27 @@ foreach name [lsort -unique $names] {
 }
 step_report "ECO route: attempt $attempt drops the wires of $dropped nets ([llength [lsort -unique $names]] listed)"
 
+# Keep the routes when nothing changed
+if {![llength $names]} {
+  step_report "ECO route: no net changed, routes kept"
+  write_db $build/$stage.odb
+  exit
+}
+
+# Drop every signal wire on the third attempt
+# Two stops on DRT-1231 in a row leave the route from the guides, which
+# works out access to every pin afresh, as the first detailed route did.
+if {$attempt >= 3} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  step_report "ECO route: attempt $attempt drops every signal wire ($dropped more nets) and routes from the guides"
+}
+
 # Route the open nets
 # A stop on DRT-1231 exits with 3, and the next attempt starts from a fresh
 # session with the named pins' nets added.

@@ -88,13 +88,15 @@ default four threads.
 | `make synth` | ORFS synthesis, hierarchical down to the units |
 | `make floorplan`, `make place` | the project's floorplan and placement stages |
 | `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
-| `make eco` | the ECO on the routed block, on the parasitics that `signoff run --only parasitics` extracts from it |
+| `make eco` | the ECO on the routed block in two passes, each on the parasitics that `signoff run --only parasitics` extracts from its input, each routing only the nets it changed |
 | `make final`, `make gds` | fill and the final database, GDS |
-| `make clock-report` | insertion delay, skew and port-register spread, one corner a session |
+| `make clock-report` | insertion delay, skew and port-register spread, one corner a session; fails on a port register outside its window or a clock pin over 60 ps at TT |
+| `make slew-survey` | every net with more than 32 loads or a load pin above 272 ps (85% of the slew limit), one corner a session, for `STAGE` |
 | `make check-layout` | holds the placed design and the flow settings to the floorplan and scan targets |
-| `make ir-estimate` | static IR drop at placement |
+| `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails above an 8% screen |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
-| `make signoff` | everything from a clean checkout to GDS, then the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it), the views, the final clock report, the scan shift and the four-state simulation |
+| `make views`, `make readback` | the hand-off views, and their read-back on a wrapper as the chip reads them (see [doc/integration.rst](doc/integration.rst)) |
+| `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
 repeats exactly only at a fixed count. `LANES` is 1, as settled at the first
@@ -113,6 +115,7 @@ folder outside the checkout if you want the results to survive it.
 | Yosys with `read_slang` | synthesis |
 | Icarus Verilog 13 | four-state simulation |
 | Verilator | scan shift simulation |
+| SymbiYosys with Yices | the proofs behind the three surviving mutants (`tests/mutants/`) |
 | KLayout | GDS streaming |
 | Python 3 with pytest | reference model, case generator, checks |
 
