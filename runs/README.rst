@@ -162,6 +162,26 @@ records named in the last column give the cause and the fix.
      - 0
      - 72,651
      - :doc:`signoff_main4`
+   * - main-5 grt
+     - e94195e
+     - global route, working tree
+     - -15.0
+     - -47.6
+     - +7.1
+     - 0
+     - n/a
+     - 73,917
+     - :doc:`slew_and_eco`
+   * - eco-test
+     - e94195e
+     - ECO on main-3's routes, stopped
+     - +12.2 (ECO estimate)
+     - 0
+     - +13.0 (ECO estimate)
+     - n/a
+     - 640 after iteration 1
+     - 73,876
+     - :doc:`slew_and_eco`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds
