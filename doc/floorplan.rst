@@ -165,17 +165,19 @@ north on the west edge. Signals use M1 to M7 only.
        ``evt_tdata[0]`` to ``evt_tdata[127]``, ``evt_tvalid``,
        ``evt_tlast``, ``evt_tready``
      - M5
-     - 1.2 um
+     - 1.104 um
      - the core width, centred
    * - West
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``, APB, ``scan_mode``,
        ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - M4
-     - 0.336 um
+     - 0.24 um
      - between the south strip and SPG
 
 The south pitch is the core width over the 229 pins, rounded down to the
-48 nm M5 track pitch. The west pins are kept below SPG, whose M1 to M4
+48 nm M5 track pitch (257.04 um / 229 gives 1.104 um). The west pitch is the
+band's height over the 103 pins, rounded the same way. Both pitches are as
+read from the abstract of run main-4. The west pins are kept below SPG, whose M1 to M4
 obstruction would block their routes, and above the south strip, with 2 um
 of clearance at each end.
 
