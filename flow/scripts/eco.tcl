@@ -260,7 +260,13 @@ foreach inst [lsort -unique $slow_drivers] {
 }
 report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_after.rpt
 report_slack design
-repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap
+
+# Repair setup by sizing and flavour only
+# Buffering here builds its trees from the global routes, which on a
+# routed block reach only part of a net's pins (RSZ-0074 on a 13-load
+# fanout net of main-6).
+repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 report_slack setup
 repair_timing -hold -hold_margin 11 -setup_margin 2 -max_buffer_percent 2
 report_slack hold
