@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Fault: a dropped arc in the timing models
+# Deliberate test bug: a dropped arc in the timing models
 
 import sys
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Fault: a moved pin in the abstract
+# Deliberate test bug: a moved pin in the abstract
 
 import re
 import sys
