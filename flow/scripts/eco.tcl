@@ -196,20 +196,28 @@ dict for {net slew} $slow_nets {
   set inst [$driver getInst]
 
   # Move a driver that sits away from its sinks to their median
+  # A trunk driver stays: its sinks are leaf buffers spread over the
+  # branch, and moving it shifts every leaf below it. In main-7's first
+  # pass the trunk driver of evt_tvalid's register moved 24 um to such a
+  # median, and the register's clock pin read 158 ps after the reroute.
   set xs {}
   set ys {}
+  set trunk 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
       lassign [[$iterm getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      if {[is_buffer [$iterm getInst]]} {
+        set trunk 1
+      }
     }
   }
   set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
   lassign [$inst getLocation] driver_x driver_y
   set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] && $distance > 10.0} {
+  if {!$trunk && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] && $distance > 10.0} {
     $inst setLocation $x $y
     step_report [format "Clock net %s: driver %s moved %.1f um to the median of its sinks" \
       [$net getName] [$inst getName] $distance]
