@@ -133,12 +133,18 @@ View read-back
 --------------
 
 The read-back of the hand-off views (``make readback``) reads the views
-that ``make views`` writes after the sign-off run, so it has no fault entry:
-a planted copy made before the views exist would fail on the clean copy as
-well. It was run on copies of the main-4 views instead, each with one fault
-planted by a script under ``tests/readback``, and failed on both with exit
-status 2. The clean views passed (229 south and 103 west pins in order, no
-arc missing).
+that ``make views`` writes inside ``make signoff``, ahead of the sign-off
+run. Its two entries, ``view_moved_pin`` and ``view_dropped_arc``, plant a
+fault in the built views and run ``make readback READBACK_PARTS=views``,
+which reuses the block's own figures of the clean run. Before the views
+exist their clean copy fails too, so the entries can pass only in a run
+that follows ``make views``. They were first run by hand on copies of the
+main-4 views (exit status 2 on both, the clean views passing with 229
+south and 103 west pins in order and no arc missing), and then as entries
+with ``signoff run signoff/ifd.toml --only faults -j 2`` in a clone of
+7050fbc whose build was main-7's, after its ``make views`` (113 s for the
+five entries that are not kept for the release; all five passed, the
+read-back ones with exit status 2 on the planted copy).
 
 .. list-table::
    :header-rows: 1

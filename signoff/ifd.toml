@@ -159,3 +159,17 @@ command = "IFD_BUILD=build/ifd FLOW_HOME=/opt/orfs/flow openroad -no_init -threa
 says = "IR estimate: FAIL"
 needs = ["build/ifd/3_place.odb"]
 release = true
+
+[[fault]]
+name = "view_moved_pin"
+build = "python3 tests/readback/move_pin.py"
+command = "make readback READBACK_PARTS=views THREADS=2"
+says = "stands where the pin order puts"
+needs = ["build/ifd/views/ifd.lef"]
+
+[[fault]]
+name = "view_dropped_arc"
+build = "python3 tests/readback/drop_arc.py"
+command = "make readback READBACK_PARTS=views THREADS=2"
+says = "arc missing: hold of evt_tready"
+needs = ["build/ifd/views/ifd_slow.lib", "build/ifd/views/ifd_fast.lib"]
