@@ -182,6 +182,38 @@ records named in the last column give the cause and the fix.
      - 640 after iteration 1
      - 73,876
      - :doc:`slew_and_eco`
+   * - main-6
+     - a676c7c, d73d8c1
+     - ``make signoff`` from a clean clone, cut off by a machine restart in
+       its first ECO route
+     - -12.3 (sign-off, routes)
+     - n/a
+     - +7.9 (sign-off, routes)
+     - 0
+     - 0 (detailed route)
+     - 76,924 (global route)
+     - none: its figures repeat in main-7
+   * - main-7
+     - 42310a6
+     - ``make signoff`` from a clean clone, stopped in the second ECO pass
+       and finished by hand
+     - +5.2 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 76,995
+     - :doc:`signoff_main7`
+   * - exp-cts
+     - e9f7700
+     - clock trees and global route on main-7's placement, four threads
+     - -8.6
+     - -23.5
+     - +11.7
+     - 0
+     - n/a
+     - 76,911
+     - :doc:`signoff_main7`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

@@ -211,4 +211,55 @@ Sign-off
 
 The rest of ``make signoff`` (fill, GDS, views, read-back, clock report,
 scan shift, four-state simulation and ``signoff run``) was started by hand
-in the clone at 15:20, on the routes of the second pass.
+in the clone at 15:20, on the routes of the second pass, and ended at
+16:01. The layout check, the views and their read-back (both corners),
+both scan shift runs and the four-state simulation passed. The project's
+clock report failed at SS on ``u_output/dump_ready`` (+47.7 ps from the
+mean, limit 44.4 ps), and so did sign-off:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 13 items passed, 687 s
+           fail port_skew/func/SS/clk: 0.04766 ns (at most 0.044444), u_output/dump_ready$_SDFF_PP0_/CLK at 0.3797, mean 0.332; 1 of 246 port registers over
+           fail slew/func/TT: 150.44 ps (at most 60), u_output/evt_tvalid$_SDFFE_PP0P_/CLK; 1 of 10249 pins over
+           fail slew/shift/TT: 150.44 ps (at most 60), u_output/evt_tvalid$_SDFFE_PP0P_/CLK; 1 of 10249 pins over
+   SIGNOFF FAIL ifd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+``dump_ready`` sits on ``clknet_leaf_39_clk_regs``, a leaf 8 um from its
+sinks whose buffer hangs on the same trunk net as ``evt_tvalid``'s
+register; the slow trunk after the ECO's reroute made the whole leaf late.
+Both misses have the cause described under Clock pin slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - main-4
+     - main-7
+   * - Setup, func, SS / TT / FF
+     - +5.8 / +133.5 / +201.4 ps
+     - +5.2 / +154.0 / +219.0 ps
+   * - Hold, func, SS / TT / FF
+     - +17.1 / +8.3 / +2.8 ps
+     - +21.0 / +17.1 / +10.3 ps
+   * - Hold, shift, FF
+     - +2.8 ps
+     - +9.8 ps
+   * - Data slew, worst
+     - 327.5 ps (FF), 323.5 ps (SS)
+     - 260.7 ps (SS), 192.1 ps (FF)
+   * - Clock pin slew, TT
+     - 39.6 ps
+     - 150.4 ps
+   * - Port registers of ``clk``, SS
+     - 43.0 ps
+     - 47.7 ps
+   * - IR drop, VDD
+     - 2.32%
+     - 2.32%
+   * - Cells, final
+     - 72,651
+     - 76,995
+
+The hold margin for flat timing (at least +6 ps at SS and FF) and the data
+slew limit were met with room. ``runs/signoff.csv`` is this run's.

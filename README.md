@@ -19,47 +19,49 @@ The open items are listed under [Open items](#open-items).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-3, whose placement main-4 repeats, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
+The picture is the routed block of run main-7, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
 
 ## Targets and results
 
-Figures are from run main-4, the first `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone (synthesis to global routing at
-commit 00306dc, detailed routing at 9b5b18e, ECO to sign-off at 2f54e8e; see
-[runs/signoff_main4.rst](runs/signoff_main4.rst)), unless the row names
-another run. Timing through the SRAMs rests on their typical-only views and
-is an estimate.
+Figures are from run main-7: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 42310a6, stopped in
+its second ECO pass and finished by hand at the same commit (see
+[runs/signoff_main7.rst](runs/signoff_main7.rst)), unless the row names
+another run. `runs/signoff.csv` was written by it. Timing through the
+SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-4, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-4 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +5.8 ps (func); +133.5 ps at TT, +201.4 ps at FF | met | main-4 |
-| Hold at SS, TT and FF, 8 ps | 0 ps | +17.1 ps at SS, +8.3 ps at TT, +2.8 ps at FF | met | main-4 |
-| Hold in scan shift | 0 ps | +17.1 ps at SS, +2.8 ps at FF | met | main-4 |
-| Port registers against the mean arrival | 44.4 ps | 43.0 ps at SS, 37.9 ps at TT, 35.2 ps at FF (`evt_tvalid`, on a leaf buffer of its own) | met | main-4 |
-| Clock pin slew at TT | 60 ps | 39.6 ps | met | main-4 |
-| Data slew | 320 ps | 327.5 ps at FF (19 pins of one net in `u_correlation`), 323.5 ps at SS (6 scan-enable pins in `u_regfile`) | open | main-4 |
-| Routing rules | 0 markers | 0 | met | main-4 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-4 |
-| Static IR drop per rail | 3% | 2.32% (16.2 mV) on VDD, 1.53% on VSS, at 44.5 mW on the `workload` run | met | main-4 |
-| SLVT share | 25% | 0.3% (208 of 72,651 cells) | met | main-4 final stage |
-| Fence density (register file and lane) | 70% | 59.8% after the ECO | met | main-4 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-4, `make scan-shift` within `make signoff` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan, 58.0% final | met, frozen | main-4 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 72,651 final | met | synthesis sweep, main-4 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-4 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-4 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-4, `make fourstate` within `make signoff` |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-7, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-7 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +5.2 ps (func); +154.0 ps at TT, +219.0 ps at FF | met | main-7 |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +21.0 ps at SS, +17.1 ps at TT, +10.3 ps at FF (func) | met | main-7 |
+| Hold in scan shift | 0 ps | +21.0 ps at SS, +9.8 ps at FF | met | main-7 |
+| Port registers against the mean arrival | 44.4 ps | 47.7 ps at SS (`u_output/dump_ready`, `evt_tready`), 42.3 ps at TT, 39.4 ps at FF | open | main-7 |
+| Clock pin slew at TT | 60 ps | 150.4 ps at `evt_tvalid`'s register, 1 of 10,249 pins over | open | main-7 |
+| Data slew | 320 ps | 260.7 ps at SS, 192.1 ps at FF | met | main-7 |
+| Routing rules | 0 markers | 0 | met | main-7 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-7 |
+| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-7 |
+| SLVT share | 25% | 0.4% (324 of 76,995 cells) | met | main-7 final stage |
+| Fence density (register file and lane) | 70% | 62.3% after the ECO | met | main-7 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-7, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-7 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,995 final | met | synthesis sweep, main-7 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-7 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-7 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-7, `make fourstate` |
 
-The whole run gave SIGNOFF FAIL with 25 checks passed. Electrical failed on
-the data slew row above. Clocks failed only because the pending rows for
-main-3's clock slew had nothing left to cover, and those rows are gone.
-The two slew misses stand in `signoff/pending` with their cause: neither
-net was near the limit before the ECO, which routes every net again.
+The whole run gave SIGNOFF FAIL with 28 checks passed and the clocks check
+failed on the two open rows above, which have one cause: the tree builder
+hung `evt_tvalid`'s register on a trunk net far from its driver, and the
+ECO moved that driver. The fix is in the clock-tree stage since commit
+e9f7700 and has not yet run to sign-off. The project's clock report failed
+on the same port register. The views read back within every port budget
+at SS and FF.
 
 ## RTL freeze
 
@@ -137,32 +139,40 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Not signed off.** Two data slew misses of main-4 stand in
-  `signoff/pending`: 19 pins of a 109-load net in `u_correlation` at
-  327.5 ps at FF, and 6 pins of a 61-load scan-enable net in `u_regfile` at
-  323.5 ps at SS, against 320 ps. Both nets were under 290 ps before the
-  ECO routed every net again. The next attempt is a wider slew margin for
-  high-fanout nets before detailed routing.
-- **`make signoff`.** Run main-4 ran the target from a clean clone. It
-  completed every stage, the views, the clock report, the scan shift and
-  the four-state simulation, and ended with an error only because sign-off
-  failed. The clone was brought forward to newer commits between stages,
-  none of which changed an earlier stage's scripts, so the run is not one
-  commit from end to end. The stages took about 2 h 40 min at eight threads.
-- **ECO.** The ECO drops every signal wire and routes the block again from
-  its guides, because an incremental route stopped on DRT-1231 at an
-  untouched pin. It is not a metal-only ECO, and it takes about an hour.
+- **Not signed off.** Run main-7, a clean clone at 42310a6, routed the
+  block with no violation and failed on the clocks: the tree builder had
+  hung `evt_tvalid`'s register on a level-3 net, 126 um from its driver,
+  and after the ECO moved that driver and routed the block again, the
+  register's clock pin read 158.1 ps at SS (60 ps at TT allowed), and a
+  port register on a leaf below the same net, `u_output/dump_ready`
+  (`evt_tready`), lay +47.7 ps from the mean arrival (44.4 ps allowed).
+  Commit e9f7700 gives such a register a leaf buffer of its own at the
+  clock-tree stage and keeps the ECO off trunk drivers. On main-7's
+  placement it left no clock pin over 60 ps at TT at global routing
+  ([runs/signoff_main7.rst](runs/signoff_main7.rst)). The next clean-clone
+  run has to show it on the routes.
+- **`make signoff`.** Main-7 ran at one commit from a clean clone, but was
+  stopped in its second ECO pass and finished by hand at that commit, so
+  it is not the sign-off run of record. Synthesis to detailed routing took
+  67 min at eight threads, each ECO pass about 100 min.
+- **ECO.** Each pass drops only the wires of the nets it changed and routes
+  again. In main-7 all four incremental attempts (two a pass) stopped on
+  DRT-1231 at the start of the router's third iteration, on scan pins of
+  untouched flops, and each pass fell back to routing from the guides
+  (50 min). A trial that also gives the route the nets of the cells beside
+  each changed cell is recorded in
+  [runs/signoff_main7.rst](runs/signoff_main7.rst).
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
-- **Port register count.** The project's clock report finds 237 port
-  registers of `clk` where sign-off counts 246; the worst register and the
-  mean agree with sign-off's.
-- **Hand-off views.** `make views` writes LEF, netlist, SDC, GDS, the pin
-  order, and SPEF and Liberty at SS and FF, one corner a session, from
-  sign-off's SPEF. They were written from main-4, which is not signed off,
-  and no top level has read them back. ASAP7 has one set of extraction
-  rules, so both SPEF files are equal.
+- **Hand-off views.** `make views` writes LEF, netlist, SDC for both
+  modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
+  a session, from sign-off's SPEF; `make readback` reads them back on a
+  wrapper. Main-7's views read back with every group within its budget at
+  SS and FF. They are not committed yet, since no run has signed off.
+  ASAP7 has one set of extraction rules, so both SPEF files are equal, and
+  `write_timing_model` leaves the derates out of the models (see
+  [doc/integration.rst](doc/integration.rst)).
 - **Scan.** The shift simulation has no real delays and simulates no
   capture. Shift-mode hold rests on the sign-off timing.
 - **Mutant survivors.** Mutants 91, 101 and 107 survive the testbench.
@@ -175,11 +185,9 @@ folder outside the checkout if you want the results to survive it.
   hand, not by `make ci`.
 - **Test timing.** The two directed phases that were placed by measured
   latency (dump requests in the classifier drain, and the table copy among
-  the accesses after `presetn`) now check from the ports that each request
-  fell inside its window, so a timing change fails the test. The check
-  showed that the `resets` phase had drifted one cycle out of its window,
-  and the phase was moved back. The late drain request keeps only 3 cycles
-  of margin.
+  the accesses after `presetn`) check from the ports that each request
+  fell inside its window, so a timing change fails the test. The late
+  drain request keeps only 3 cycles of margin.
 - **Model and RTL differences.** A reading of the interface guide against
   the RTL found behaviour that the reference model does not follow and no
   test reaches: an APB access cut by `presetn` is still performed by the
