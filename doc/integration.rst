@@ -230,10 +230,14 @@ Hold margin for flat timing
 
 Hold inside a block can read 4 to 6 ps worse when the chip is timed flat
 with its neighbours than when the block is timed alone. The block therefore
-targets at least +6 ps of hold at SS and FF at sign-off. Run main-4 left
-+17.1 ps at SS but only +2.8 ps at FF, short of that target, so flat timing
-of that database can show hold misses of up to about 3 ps inside the block
-at FF. Time the block flat at FF before you freeze a chip around it.
+targets at least +6 ps of hold at SS and FF at sign-off. The flow repairs
+hold with 15 ps beyond the 8 ps uncertainty at the clock-tree and
+global-route stages and 11 ps in the ECO, on sign-off's parasitics, so
+that the reroutes keep the 6 ps. Run main-7 (not signed off, for its clock
+misses) left +21.0 ps at SS and +10.3 ps at FF in the functional mode, and
++9.8 ps at FF in scan shift. Run main-4, before the wider margins, left
++2.8 ps at FF. Setup stays positive: +5.2 ps at SS in main-7. Time the
+block flat at FF before you freeze a chip around it.
 
 Power
 -----
