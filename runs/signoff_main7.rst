@@ -261,5 +261,32 @@ Both misses have the cause described under Clock pin slew.
      - 72,651
      - 76,995
 
+The views of ``make views`` read back on the wrapper with every group
+within its budget, all 229 south and 103 west pins in the pin order's
+order and no arc missing. Slack on the views, on the block itself, and
+their difference (views minus block), in ps, from
+``readback_views_<corner>.log``:
+
+.. code-block:: text
+
+   SS    group       budget      setup     block    diff       hold     block    diff
+         bin_in         355      282.3     257.0    25.3      100.7      77.8    22.9
+         event_in       400       58.9      24.8    34.1       92.0      70.1    21.9
+         event_out      400      242.5     249.5    -7.0       98.4      68.2    30.2
+         apb_in        2500     2327.8    2319.2     8.6       76.5      64.1    12.3
+         apb_out       2500     1989.0    1998.4    -9.4      401.9     374.0    27.9
+         scan_in        100      537.9     511.9    26.0       77.3      56.8    20.5
+         scan_out       100      505.7     512.9    -7.2      136.1     107.4    28.8
+   FF    bin_in         355      403.0     385.4    17.5       35.9      25.0    10.9
+         event_in       400      240.8     219.0    21.8       30.7      19.8    10.8
+         event_out      400      330.4     337.7    -7.2       48.4      30.3    18.1
+         apb_in        2500     2405.5    2396.3     9.2       22.4      19.5     2.9
+         apb_out       2500     2237.6    2246.1    -8.5      197.1     180.5    16.6
+         scan_in        100      654.1     635.7    18.4       24.8      19.9     4.9
+         scan_out       100      625.0     632.2    -7.2      69.9      52.6    17.3
+
+As on main-4, the views read up to 34 ps more setup and 30 ps more hold
+slack than the block, since ``write_timing_model`` leaves the derates out.
+
 The hold margin for flat timing (at least +6 ps at SS and FF) and the data
 slew limit were met with room. ``runs/signoff.csv`` is this run's.
