@@ -204,6 +204,16 @@ records named in the last column give the cause and the fix.
      - 0
      - 76,995
      - :doc:`signoff_main7`
+   * - exp-eco
+     - e9f7700 and a neighbour rule in the ECO (not kept)
+     - first ECO pass on main-7's routes, four threads
+     - +5.5 (ECO estimate)
+     - 0
+     - +11.0 (ECO estimate)
+     - n/a
+     - 505 after iteration 1, DRT-1231 in iteration 2
+     - not counted
+     - :doc:`signoff_main7`
    * - exp-cts
      - e9f7700
      - clock trees and global route on main-7's placement, four threads

@@ -194,8 +194,8 @@ M1 carries no signal route here, so the likely place of those markers is
 between the pins of a changed cell and the vias of its neighbours'
 untouched nets, which the router can clear only by ripping those nets up.
 This was not read from a marker report: the route writes one only at its
-end. The trial below gives the nets of every cell beside a changed cell in
-its row to the route as well.
+end. The trial below gave the nets of every cell beside a changed cell in
+its row to the route as well, and did not remove them.
 
 ECO neighbours
 --------------
@@ -203,8 +203,17 @@ ECO neighbours
 A trial (exp-eco) ran the ECO of the working tree on main-7's routes and
 sign-off parasitics at four threads: the first pass, with the trunk driver
 left in place, and the nets of the 27 cells beside its 31 changed cells
-added, 148 nets in all (67 before). Its incremental route was started at
-15:20.
+added, 148 nets in all (67 before; 81 of them still had wires). Its
+incremental route stopped on DRT-1231 at the same pin as main-7's first
+attempt, ``u_csr/staged_offset[15][4]`` SE, at the start of the third
+iteration, after 3,714 s. The markers after the second iteration were
+those of main-7 (141 metal spacing on M1, 335 on M2, 505 in all), so the
+neighbours' nets are not what holds them. The change was not kept, and the
+ECO still falls back to routing from the guides. Three attempts at an
+incremental route have now stopped on DRT-1231 on this design (the retry
+with the named nets, ``pin_access`` first, the neighbours' nets), and the
+M1 markers that drive the router into its ripping iterations have not
+been located; the route's marker report is written only at its end.
 
 Sign-off
 --------

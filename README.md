@@ -159,9 +159,13 @@ folder outside the checkout if you want the results to survive it.
   again. In main-7 all four incremental attempts (two a pass) stopped on
   DRT-1231 at the start of the router's third iteration, on scan pins of
   untouched flops, and each pass fell back to routing from the guides
-  (50 min). A trial that also gives the route the nets of the cells beside
-  each changed cell is recorded in
-  [runs/signoff_main7.rst](runs/signoff_main7.rst).
+  (50 min). Three attempts to keep the route incremental have stopped the
+  same way: retrying with the named pins' nets, running `pin_access`
+  first, and adding the nets of the cells beside each changed cell (see
+  [runs/signoff_main7.rst](runs/signoff_main7.rst)). The 141 metal spacing
+  markers on M1 that keep the router ripping up nets have not been
+  located. The full reroute stays the fallback and costs about 50 min a
+  pass.
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
