@@ -127,8 +127,9 @@ The input keeps frame sync as follows.
      - Framing error. The beat is dropped, and the input is out of sync
        until the next TLAST.
 
-A TLAST on bin 0 is a framing error like any other. Every framing error in
-a frame in sync is counted, whether or not the frame belongs to an
+A TLAST on bin 0 is a framing error like any other. It starts no
+integration and is not counted as a skipped frame. Every framing error in a
+frame in sync is counted, whether or not the frame belongs to an
 integration.
 
 Integrations
@@ -310,9 +311,9 @@ The slave follows APB3 with wait states. The request crosses to the core
 clock and the response crosses back, each through a two-flop synchronizer.
 With the specified clocks an access therefore has four wait states when the
 slave is idle, and five when it follows the previous access with no idle
-cycle between them. An access that the slave refuses because the core is in
-reset or clearing its memories has one wait state. An access always
-completes, whatever the bin stream or the record stream do.
+cycle between them. An access that the slave refuses because it already
+sees the core in reset or clearing its memories has one wait state. An
+access always completes, whatever the bin stream or the record stream do.
 
 An access ends with ``pslverr`` and changes nothing when:
 
@@ -464,9 +465,12 @@ table). When the classifier is idle, which it is except from an
 integration's first compare to its end record, the copy follows at once, so
 STATUS bit 1 is seldom seen. If the bin stream stops in a last frame after
 its first compare, the copy waits until that integration's end record is
-queued. Each copy increments the generation. CLASS writes are refused while
-a copy is pending, so generation g always holds the staged table as it stood
-at the TABLE_COMMIT that made it. Neither commit holds ``pready``.
+queued. A copy that waits for an end record is made in the cycle in which
+the record is queued, so a dump after that record carries the generation
+from before the copy, and the next integration uses the new table. Each
+copy increments the generation. CLASS writes are refused while a copy is
+pending, so generation g always holds the staged table as it stood at the
+TABLE_COMMIT that made it. Neither commit holds ``pready``.
 
 A DUMP request is taken at the end of the next integration, clean or
 abandoned, that ends after the request. An integration ends when its last
@@ -517,6 +521,16 @@ Requests that meet
      - GENERATION and STATUS bit 1 are read either both before or both
        after the copy. CLASS reads the staged table, which the copy does not
        change.
+   * - Read of a count, HISTORY or STATUS while it changes
+     - The value from before or after the change, never a mix of the two. A
+       count read can be ahead of the last end record, which took the
+       counts when it was queued.
+   * - Write of EXPONENT during a frame
+     - The frame keeps the exponent taken at its bin 0. The new value
+       applies from the next bin 0.
+   * - TABLE_COMMIT during a dump
+     - The classifier is idle, so the copy is made at once. The dump header
+       keeps the generation it took when the end record was queued.
    * - DUMP while a dump is requested and not yet taken
      - One dump.
    * - DUMP while an ended integration drains, before its end record
@@ -547,6 +561,9 @@ Requests that meet
      - The access ends with ``pslverr`` or completes normally, depending on
        whether the core's acknowledge crossed back before the reset. Either
        way the reset clears whatever the access changed.
+   * - APB access that begins after ``rst_n`` falls
+     - ``pslverr`` until the core takes accesses again after its clear (see
+       Resets).
    * - ``rst_n`` during a dump
      - The dump stops. ``evt_tvalid`` is low within three cycles of
        ``rst_n`` falling and stays low until after the clear. The dump never
@@ -583,7 +600,12 @@ core enters reset within three ``clk`` cycles of ``rst_n`` falling and leaves
 it within three cycles of ``rst_n`` rising. While the core is in reset
 ``evt_tvalid`` is low and no bin is taken. After reset the core writes every
 SRAM word to zero (256 cycles), then waits for a TLAST. APB accesses end with
-``pslverr`` from the core reset until the clear has finished. The shortest
+``pslverr`` from the core reset until the clear has finished. The core takes
+accesses again at most 260 ``clk`` cycles after ``rst_n`` rises, and the
+slave learns this through a two-flop synchronizer on ``pclk``. An access
+whose setup phase begins after ``rst_n`` falls and before that point
+therefore ends with ``pslverr``, one that begins two ``pclk`` cycles or more
+after it is served, and one in between can end either way. The shortest
 reset pulses are given in :doc:`integration`, Clocks and resets.
 
 ``presetn`` resets only the APB interface, in the same way with ``pclk``.
