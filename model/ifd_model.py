@@ -72,6 +72,12 @@ CLEAR_TIME = (256, 266)
 FIFO_MARGIN = 14
 OUTPUT_SLACK = 4
 APB_AFTER_CLEAR = 120
+SLAVE_RELEASE = 24
+
+# The dump's last beat leaves the dump unit for the output registers once at
+# most one beat waits ahead of it, so up to two port beats before it is taken
+# (four cycles with evt_tready alternating).
+DUMP_LEAVE_LEAD = 4
 
 
 class Ambiguous(Exception):
@@ -205,6 +211,7 @@ class Access:
         self.address = address
         self.data = data
         self.abandoned = abandoned
+        self.certain = True
         self.land = None
         self.nominal = None
         self.error = False
@@ -288,6 +295,7 @@ class Model:
         self.dump_armed = False
         self.dump_record = None
         self.abandoned_record = None
+        self.busy_stuck = False
         self.last_end = None
         self.frame_samples = [None] * BINS
         self.frame_exponent = 0
@@ -368,6 +376,12 @@ class Model:
             raise Ambiguous("events lie between a replaced end record and its replacement")
         return index
 
+    def _dump_left(self, record):
+        """Cycles in which the dump's last beat may leave the dump unit, None while it is held."""
+        if record.sent is None:
+            return None
+        return record.sent[0] - DUMP_LEAVE_LEAD, record.sent[1]
+
     def _release(self, t):
         held = self.held
         self.held = []
@@ -376,7 +390,7 @@ class Model:
             self.busy_until = max(self.busy_until, record.sent[1])
             self.delivered.append(record)
             if record is self.dump_record:
-                self._log("change", *record.sent, "dump done")
+                self._log("change", *self._dump_left(record), "dump done")
             if record is self.abandoned_record:
                 self._log("change", *record.sent, "abandoned record sent")
 
@@ -492,7 +506,7 @@ class Model:
 
     def _blocked(self, t):
         if self.dump_armed:
-            if self.dump_record is None or not self._happened(self.dump_record.sent, t, "dump end"):
+            if self.dump_record is None or not self._happened(self._dump_left(self.dump_record), t, "dump end"):
                 return True
             self.dump_armed = False
             self.dump_record = None
@@ -512,6 +526,10 @@ class Model:
             if self.pending is not None:
                 self.active = self.pending
                 self.pending = None
+
+            # STATUS bit 4 follows steps of the integrations-ended count, which no longer come
+            if self.counters["integrations"] == COUNT_LIMIT:
+                self.busy_stuck = True
             integration = Integration(self.next_number, self.active, self.lanes)
             self.next_number = (self.next_number + 1) & 0xFFFF
             self.integration = integration
@@ -676,24 +694,24 @@ class Model:
             self.dump_armed = True
             dumped = True
 
+        # build the header before a waiting table copy, which is made as the end record is queued
+        dump = self._dump_record(integration.number) if dumped else None
+
         # classifier closes and a pending table is taken
         self.open = None
         self.integration = None
         self.frame_active = False
         if self.table_pending:
-            if dumped:
-                raise Ambiguous("a table copy meets a dump header")
             self._copy_table()
             self._log("copy", t + delay[0], t + delay[1])
             self._change(t, note="table copy")
 
         if dumped:
             self._log("close", t, t + delay[1], "dumped integration")
-            dump = self._dump_record(integration.number)
             self.dump_record = dump
             self._queue(dump, queued)
             if dump.sent is not None:
-                self._log("change", *dump.sent, "dump done")
+                self._log("change", *self._dump_left(dump), "dump done")
 
     def _copy_table(self):
         self.table_active = [ClassEntry(entry.word()) for entry in self.table_staged]
@@ -725,13 +743,15 @@ class Model:
         abandoned = self.abandon_next is not None
         access = Access(write, address, data, abandoned)
         start = (max(self.tick, self.apb_free[0]), max(self.tick, self.apb_free[1]))
+        access.land = (start[0] + ACCESS_LAND[0], start[1] + ACCESS_LAND[1])
         if abandoned:
+            # The slave passes the access to the core before presetn reaches it, but only
+            # if it was idle when the setup phase began.
+            access.certain = self.tick > self.apb_free[1] + SLAVE_RELEASE
             length = (2 + self.abandon_next + 16) * PCLK_CYCLES
-            access.land = (start[0] + ACCESS_LAND[0], start[1] + int(length) + 1)
             self.apb_free = (start[0] + int(length), start[1] + int(length) + ACCESS_DONE[1])
             self.abandon_next = None
         else:
-            access.land = (start[0] + ACCESS_LAND[0], start[1] + ACCESS_LAND[1])
             self.apb_free = (start[0] + ACCESS_DONE[0], start[1] + ACCESS_DONE[1])
         access.nominal = (access.land[0] + access.land[1]) // 2
         self.apb_pending.append(access)
@@ -744,9 +764,19 @@ class Model:
     def _apply_apb(self, until):
         while self.apb_pending and (until is None or self.apb_pending[0].nominal <= until):
             access = self.apb_pending.pop(0)
-            if access.abandoned:
-                continue
+            before = self._register_state()
             self._access(access, access.nominal)
+            if not access.certain and self._register_state() != before:
+                raise Ambiguous(f"APB write of {access.address:03x} cut by presetn may or may not be performed")
+
+    def _register_state(self):
+        staged = self.staged
+        pending = self.pending
+        return (staged.k, staged.floor, staged.enables, staged.sweep, tuple(staged.offsets),
+                None if pending is None else (pending.k, pending.floor, pending.enables, pending.sweep,
+                                              tuple(pending.offsets)),
+                self.exponent, tuple(entry.word() for entry in self.table_staged), self.table_pending,
+                self.generation, self.dump_request)
 
     def _access(self, access, t):
         core_off = self.clear_done is None or t <= self.clear_done[1]
@@ -853,19 +883,20 @@ class Model:
     def status(self, t):
         dump_running = False
         if self.dump_armed:
-            dump_running = self.dump_record is None or not self._happened(self.dump_record.sent, t, "dump end")
+            dump_running = (self.dump_record is None
+                            or not self._happened(self._dump_left(self.dump_record), t, "dump end"))
         value = int(self.pending is not None)
         value |= int(self.table_pending) << 1
         value |= int(self.dump_request) << 2
         value |= int(dump_running) << 3
-        value |= int(self.integration is not None) << 4
+        value |= int(self.integration is not None or self.busy_stuck) << 4
         return value
 
     # Checks after the run
 
     def _check_accesses(self):
         for access in self.accesses:
-            if access.abandoned:
+            if access.abandoned and not access.write:
                 continue
             for kind in access.sensitivity:
                 for low, high, note in self.windows[kind]:

@@ -8,9 +8,10 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ifd_model import (  # noqa: E402
-    ADDR_CONTROL, ADDR_EXPONENT, ADDR_INTEGRATION, ADDR_LANE_CONTROL, ADDR_OFFSET_BASE, BINS,
-    Ambiguous, Integration, Model, Settings, correlation_sample, cyclic_product, join_tdata,
-    lane_sample, log_code, round_shift, saturate,
+    ADDR_CONTROL, ADDR_EXPONENT, ADDR_GENERATION, ADDR_INTEGRATION, ADDR_LANE_CONTROL,
+    ADDR_NOISE_FLOOR, ADDR_OFFSET_BASE, BINS, COUNT_LIMIT, DUMP_LEAVE_LEAD, Ambiguous,
+    Integration, Model, Settings, correlation_sample, cyclic_product, join_tdata, lane_sample,
+    log_code, round_shift, saturate,
 )
 
 
@@ -85,9 +86,9 @@ def test_sweep_rule():
     assert Integration(9, settings, 2).offsets == [-8, -7]
 
 
-def run_two_frames(lanes=2):
+def run_two_frames(lanes=2, model=None, table_commit=False):
     """k = 1 with power 1 then 2 in bin 5 and I = 6 on antenna 0 in bin 83, exponent 2, then a dump."""
-    model = Model(lanes)
+    model = model or Model(lanes)
     model.reset(10)
     model.idle(300)
     model.queue_access(True, ADDR_INTEGRATION, 1)
@@ -102,6 +103,8 @@ def run_two_frames(lanes=2):
         words[5] = join_tdata([(1, frame), (0, 0), (0, 0), (0, 0)])
         words[83] = join_tdata([(6, 0), (0, 0), (0, 0), (0, 0)])
         for position, word in enumerate(words):
+            if table_commit and frame == 1 and position == 200:
+                model.queue_access(True, ADDR_CONTROL, 2)
             model.beat(word, position == BINS - 1)
         if frame == 0:
             model.queue_access(True, ADDR_CONTROL, 4)
@@ -146,3 +149,80 @@ def test_commit_near_start_is_rejected():
         for position in range(BINS):
             model.beat(0, position == BINS - 1)
         model.finish()
+
+
+def quiet_model():
+    model = Model(1)
+    model.reset(10)
+    model.idle(300)
+    model.wait_apb()
+    model.idle(100)
+    return model
+
+
+def test_access_cut_by_presetn_is_performed():
+    model = quiet_model()
+    model.apb_reset(8)
+    model.queue_access(True, ADDR_NOISE_FLOOR, 62)
+    model.wait_apb()
+    model.idle(100)
+    read = model.queue_access(False, ADDR_NOISE_FLOOR)
+    model.wait_apb()
+    model.finish()
+    assert read.value == 62
+
+
+def test_access_cut_by_presetn_behind_another_is_ambiguous():
+    model = quiet_model()
+    model.queue_access(False, ADDR_NOISE_FLOOR)
+    model.apb_reset(8)
+    model.queue_access(True, ADDR_NOISE_FLOOR, 62)
+    with pytest.raises(Ambiguous):
+        model.wait_apb()
+
+
+def test_repeated_table_commit_cut_by_presetn():
+    model = quiet_model()
+    model.apb_reset(8)
+    model.queue_access(True, ADDR_CONTROL, 2)
+    model.wait_apb()
+    model.idle(100)
+    read = model.queue_access(False, ADDR_GENERATION)
+    model.wait_apb()
+    model.finish()
+    assert read.value == 1
+
+
+def test_dump_header_before_waiting_copy():
+    model = Model(1)
+    beats = run_two_frames(model=model, table_commit=True)
+    assert (beats[0][0] >> 96) & 0xFF == 0
+    assert (beats[1][0] >> 96) & 0xFF == 0
+    assert model.generation == 1
+
+
+def test_status_bit4_stays_once_count_stops():
+    model = quiet_model()
+    model.counters["integrations"] = COUNT_LIMIT - 1
+    model.beat(0, True)
+    for frame in range(2):
+        for position in range(BINS):
+            model.beat(0, position == BINS - 1)
+        model.idle(400)
+        status = model.status(model.tick)
+        assert (status >> 4) & 1 == frame
+    assert model.counters["integrations"] == COUNT_LIMIT
+
+
+def test_status_bit3_falls_before_the_last_beat_is_sent():
+    model = Model(1)
+    run_two_frames(model=model)
+    dump = model.delivered[-1]
+    low, high = model._dump_left(dump)
+    assert (low, high) == (dump.sent[0] - DUMP_LEAVE_LEAD, dump.sent[1])
+    model.dump_armed = True
+    model.dump_record = dump
+    with pytest.raises(Ambiguous):
+        model.status(dump.sent[0] - 1)
+    assert (model.status(high + 1) >> 3) & 1 == 0
+    assert (model.status(low - 1) >> 3) & 1 == 1
