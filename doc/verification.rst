@@ -12,7 +12,8 @@ The files there are generated and must not be edited by hand; run
 The top-level testbench, ``tb/ifd_tb.sv``, reads a test's files, drives the
 ports, and compares every record beat with the expected one. It also runs
 checks of its own that do not need the model: the record stream's protocol,
-the APB wait bound, and the behaviour around each reset.
+the APB wait bound, ``prdata`` at zero on every write and every access that
+ends with ``pslverr``, and the behaviour around each reset.
 
 Case files
 ----------
@@ -32,7 +33,9 @@ into a queue that a second process works through concurrently, in order.
      - Action
    * - ``R n``
      - Hold ``rst_n`` low for n ``clk`` cycles, then release it. The APB
-       queue is emptied first.
+       queue is emptied first. A read of ID begun while ``rst_n`` is low and
+       one during the clear must end with ``pslverr``, and one begun 272
+       cycles after the release must not.
    * - ``I n``
      - n idle cycles on the bin stream.
    * - ``F i g``
@@ -55,8 +58,10 @@ into a queue that a second process works through concurrently, in order.
    * - ``A n``
      - Queue an APB reset: start the next queued access, assert ``presetn``
        two ``pclk`` cycles into it for n ``pclk`` cycles, and abandon that
-       access. The generator gives such an access an outcome that does not
-       matter to the test (a read, or a write of the value already staged).
+       access. Its response is not checked. The model performs the access,
+       as the slave does when it was idle at the setup phase, and stops with
+       an error on a cut write that follows another access closely and
+       would change a register.
    * - ``S``
      - Wait until the APB queue is empty.
    * - ``T m g``

@@ -12,8 +12,9 @@ module ifd_tb;
   // In test mode each reset reaches its flops at the first edge
   localparam int TEST_MODE_CYCLES = 1;
 
-  // Reset exit, clear and 12 cycles of margin
-  localparam longint unsigned CLEAR_DONE_CYCLES = 64'd271;
+  // The core takes accesses again within 260 cycles of rst_n rising, and the slave
+  // serves an access that begins two pclk cycles (11.25 cycles) after that.
+  localparam longint unsigned CLEAR_DONE_CYCLES = 64'd272;
 
   // An end record reaches the port two cycles after it is queued, through its own
   // register and the port register, while evt_tready is high and no beat waits.
@@ -993,6 +994,12 @@ module ifd_tb;
       copy_close = apb_done_cycle;
     rdata = prdata;
     error = pslverr;
+
+    // Check prdata on a write and on an error
+    if (pwrite && prdata != '0)
+      fail($sformatf("write of %03h ended with prdata %08h", paddr, prdata));
+    else if (error && prdata != '0)
+      fail($sformatf("read of %03h ended with pslverr and prdata %08h", paddr, prdata));
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -1015,13 +1022,18 @@ module ifd_tb;
       fail($sformatf("read of ID %s gave %08h", when, rdata));
   endtask
 
-  // Access the block as soon as the core leaves reset, then once the clear is over
+  // Access the block while rst_n is low, as soon as the core leaves reset, then once the
+  // clear is over
   task automatic check_core_release(int release_count);
     apb_watching = 1'b1;
+    wait (!rst_n);
+    @(negedge pclk);
+    if (!rst_n)
+      read_id(1'b1, "begun while rst_n was low");
     wait (releases >= release_count);
     apb_watching = 1'b0;
     @(negedge pclk);
-    read_id(1'b1, "in the first pclk cycle after rst_n rose");
+    read_id(1'b1, "in the memory clear after rst_n rose");
     while (cycle < release_cycle + CLEAR_DONE_CYCLES)
       @(negedge pclk);
     read_id(1'b0, "after the memory clear");
