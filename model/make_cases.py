@@ -467,6 +467,34 @@ def build_table(case):
     case.read(ADDR_GENERATION)
     case.read(ADDR_STATUS)
     case.wait()
+
+    # The copy waits for the end record and is made as it is queued, so the
+    # dump header still carries the generation of the integration.
+    case.note("table commit and dump while the stream stops in a last frame")
+    case.part(frames[0], 201)
+    case.idle(BINS)
+    case.write(ADDR_CONTROL, TABLE_COMMIT | DUMP)
+    case.wait()
+    case.read(ADDR_STATUS)
+    case.wait()
+    case.rest_of(frames[0], 201)
+    case.idle(1200)
+    case.read(ADDR_GENERATION)
+    case.wait()
+
+    case.note("generation wraps from 255 to 0")
+    for _ in range(251):
+        case.write(ADDR_CONTROL, TABLE_COMMIT)
+    case.read(ADDR_GENERATION)
+    for index, word in enumerate(second):
+        case.write(ADDR_CLASS_BASE + 4 * index, word)
+    case.write(ADDR_CONTROL, TABLE_COMMIT)
+    case.read(ADDR_GENERATION)
+    case.wait()
+    case.send(frames[1])
+    case.idle(400)
+    case.read(ADDR_GENERATION)
+    case.wait()
     case.done(0x1000)
 
 
