@@ -192,16 +192,23 @@ folder outside the checkout if you want the results to survive it.
   the accesses after `presetn`) check from the ports that each request
   fell inside its window, so a timing change fails the test. The late
   drain request keeps only 3 cycles of margin.
-- **Model and RTL differences.** A reading of the interface guide against
-  the RTL found behaviour that the reference model does not follow and no
-  test reaches: an APB access cut by `presetn` is still performed by the
-  RTL (the model drops it, and a master that holds the access through
-  `presetn` gets it performed twice); STATUS bit 3 clears when the dump's
-  last beat leaves the dump unit, not when it is sent at the port, and
-  integrations may start again from then; STATUS bit 4 stays high once the
-  integrations-ended count has stopped at 65,535. The interface guide
-  states what the RTL does. The bench does not check `prdata` on writes
-  and errors, and no test wraps the integration number or the generation.
+- **Model and RTL differences.** The model now follows the interface
+  guide where a reading against the RTL had found it behind. It performs an
+  APB access cut by `presetn` when the slave was idle at the setup phase,
+  clears STATUS bit 3 and lets integrations start again once the dump's
+  last beat has left the dump unit, keeps STATUS bit 4 high once the
+  integrations-ended count has stopped at 65,535, and gives a dump the
+  generation from before a table copy that waited for its end record. The
+  bench checks `prdata` on writes and errors and an access begun while
+  `rst_n` is low, and the `table` test wraps the generation. No test
+  reaches a master that holds an access through `presetn` (performed
+  twice), STATUS bit 4 after the count has stopped, or a wrap of the
+  integration number. That wrap needs 65,536 integrations, which is
+  33,554,432 cycles as clean one-frame integrations, or about 10 million
+  as integrations abandoned at bin 1 with the model's bound of 150 cycles
+  on each abandoned record. Verilator runs the bench at about 120,000
+  cycles a second, so either would take well over the 40 s that all runs
+  together may use.
 - **Adder comparison.** Each adder form was placed once. The default form
   was neither routed nor simulated.
 - **SRAM models.** The fakeram views are typical only and derated by 10%;
