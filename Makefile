@@ -106,7 +106,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 # ECO on the routed block, on sign-off's parasitics of its routes
 # Two passes: the first mends clock pins, slow nets, setup and hold, and its
 # new wires are extracted again for the second, which repairs what the new
-# routes moved. Each pass routes only the nets it changed. A route that stops
+# routes moved. Each pass repairs the functional mode first and then hold in
+# scan shift, one session a mode. Each pass routes only the nets it changed. A route that stops
 # on DRT-1231 is tried again with the named pins' nets, and then from the
 # guides with every signal wire dropped.
 eco: $(BUILD)/5_4_eco.odb
@@ -117,9 +118,12 @@ $(BUILD)/$(2)_parasitics/parasitics/SS.spef: $(BUILD)/$(1).odb
 	test -s $$@ && test -s $(BUILD)/$(2)_parasitics/parasitics/FF.spef
 
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb $(BUILD)/$(2)_parasitics/parasitics/SS.spef flow/scripts/eco.tcl \
-                   flow/scripts/eco_route.tcl flow/scripts/stage_common.tcl
-	IFD_BUILD=$(BUILD) IFD_ECO_IN=$(1) IFD_ECO=$(2) IFD_PARASITICS=$(BUILD)/$(2)_parasitics/parasitics \
-	  $(OPENROAD) -log $(BUILD)/$(2).log flow/scripts/eco.tcl
+                   flow/scripts/eco_func.tcl flow/scripts/eco_route.tcl flow/scripts/stage_common.tcl
+	for mode in func shift; do \
+	  IFD_BUILD=$(BUILD) IFD_ECO_IN=$(1) IFD_ECO=$(2) IFD_ECO_MODE=$$$$mode \
+	    IFD_PARASITICS=$(BUILD)/$(2)_parasitics/parasitics \
+	    $(OPENROAD) -log $(BUILD)/$(2)_$$$$mode.log flow/scripts/eco.tcl || exit 1; \
+	done
 	for attempt in 1 2 3; do \
 	  IFD_BUILD=$(BUILD) IFD_ECO=$(2) IFD_ECO_ATTEMPT=$$$$attempt \
 	    $(OPENROAD) -log $(BUILD)/$(2)_route_$$$$attempt.log flow/scripts/eco_route.tcl; \

@@ -9,24 +9,51 @@ set routed $::env(IFD_ECO_IN)
 set stage $::env(IFD_ECO)
 set reports $build/reports
 set step_file $reports/${stage}_steps.txt
-file delete {*}[glob -nocomplain $reports/${stage}_*]
 
-# Read the routed block with sign-off's parasitics
+# Pick the mode
+# The functional session runs first on the routes and writes the placed
+# database. The shift session then repairs scan-shift hold on that
+# database, whose paths from the tester's inputs and between the clk and
+# pclk trees no functional check sees.
+set mode func
+if {[info exists ::env(IFD_ECO_MODE)]} {
+  set mode $::env(IFD_ECO_MODE)
+}
+if {$mode ni {func shift}} {
+  error "IFD_ECO_MODE must be func or shift, not '$mode'"
+}
+if {$mode eq "func"} {
+  file delete {*}[glob -nocomplain $reports/${stage}_*]
+  set input $build/$routed.odb
+} else {
+  set input $build/${stage}_placed.odb
+}
+
+# Read the block with sign-off's parasitics
 # Extraction in a session with both corners loaded read 80 ps better setup
 # and 47 ps worse hold than sign-off on the same routes, whereas sign-off's
-# SPEF, read for each corner, gives its slack to the picosecond.
-read_corner_libraries {slow fast}
-read_db $build/$routed.odb
+# SPEF, read for each corner, gives its slack to the picosecond. The SDC
+# picks the register nearest the mean clock arrival at every corner loaded
+# as the port delays' reference, on the parasitics loaded when it is read.
+# So the SPEF comes first, and the shift session loads FF alone, as
+# sign-off does. With the SDC read first, main-8's shift hold from rst_n
+# read +17.8 ps at FF where sign-off read -0.9 ps. Nets that the functional
+# session changed have no parasitics in the shift session, which makes
+# their hold pessimistic.
+set corners [dict get {func {slow SS fast FF} shift {fast FF}} $mode]
+read_corner_libraries [dict keys $corners]
+read_db $input
 set ::clock_tree_built 1
-read_sdc constraints/ifd_func.sdc
+foreach {corner file} $corners {
+  read_spef -corner $corner $::env(IFD_PARASITICS)/$file.spef
+}
+read_sdc constraints/ifd_$mode.sdc
 find_strip
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG* TIE*}
-read_spef -corner slow $::env(IFD_PARASITICS)/SS.spef
-read_spef -corner fast $::env(IFD_PARASITICS)/FF.spef
-report_slack routed
+report_slack ${mode}_in
 set block [ord::get_db_block]
 
 # Record every cell and net as routed
@@ -48,236 +75,16 @@ foreach net [$block getNets] {
 # Follow every change from here in the global routes
 global_route -start_incremental
 
-# Trace a clock net back to the gate or port at the head of its branch
-proc clock_root {net} {
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return port
-    }
-    set inst [$driver getInst]
-    if {![is_buffer $inst] && ![is_inverter $inst]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
+# Mend clocks, slow nets and setup in the functional mode
+if {$mode eq "func"} {
+  source flow/scripts/eco_func.tcl
 }
 
-proc micron_distance {inst_a inst_b} {
-  lassign [$inst_a getLocation] xa ya
-  lassign [$inst_b getLocation] xb yb
-  ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]
-}
-
-# Collect the clk leaves with their root and the mean arrival of their sinks
-# Arrivals are the port budgets' own measure from the SDC's helper, the
-# midpoint of the early and late latency at the slow corner.
-set register_arrivals [dict create]
-set leaf_arrivals [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set arrival [expr {1e12 * [dict get $corners slow]}]
-  dict set register_arrivals [$iterm getInst] $arrival
-  dict lappend leaf_arrivals [$iterm getNet] $arrival
-}
-set leaves [dict create]
-dict for {net arrivals} $leaf_arrivals {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-    continue
-  }
-  dict set leaves $net [list [$driver getInst] [clock_root $net] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
-}
-
-# Move late port registers to a nearby leaf
-# The tree builder can cluster a port register with sinks 100 um away, so
-# that a long leaf wire makes it late against the mean arrival that the port
-# budgets count from, and its clock pin slow. Such a register moves to the
-# nearest leaf of the same branch whose sinks arrive close to the mean, if
-# one lies within 40 um. A register with a slow clock pin and no leaf near
-# gets a leaf buffer of its own beside it, if the 45 ps of arrival that
-# this cost on main-3 keep it inside the window.
-set mean [mean_clock_arrival clk slow]
-set clock_slew_limit 55.0
-set clock_slews [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set clock_slews [[sta::sta_to_db_pin $pin] getInst] [get_property $pin slew_max]
-}
-set limit [expr {0.05 * 888.889}]
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set eco_buffers 0
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
-    lappend port_registers {*}[port_registers $bterm]
-  }
-}
-set port_registers [lsort -unique $port_registers]
-set worst 0.0
-foreach inst $port_registers {
-  if {[dict exists $register_arrivals $inst]} {
-    set worst [expr {max($worst, abs([dict get $register_arrivals $inst] - $mean))}]
-  }
-}
-step_report [format "Port registers: %d, worst %.1f ps from the mean of %.1f ps (limit %.1f ps)" \
-  [llength $port_registers] $worst $mean $limit]
-foreach inst $port_registers {
-  if {![dict exists $register_arrivals $inst]} {
-    continue
-  }
-  set offset [expr {[dict get $register_arrivals $inst] - $mean}]
-  set slew [dict get $clock_slews $inst]
-  if {abs($offset) < 0.85 * $limit && $slew < $clock_slew_limit} {
-    continue
-  }
-  set old_net [[$inst findITerm CLK] getNet]
-  set root [clock_root $old_net]
-  set best {}
-  set nearest {}
-  dict for {net leaf} $leaves {
-    lassign $leaf buffer leaf_root arrival sinks
-    if {$net eq $old_net || $leaf_root ne $root} {
-      continue
-    }
-    set distance [micron_distance $buffer $inst]
-    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $sinks [expr {$arrival - $mean}] [$net getName]]
-    }
-    if {$sinks <= 40 && abs($arrival - $mean) <= 0.5 * $limit && $distance < 40.0
-        && ($best eq {} || $distance < [lindex $best 1])} {
-      set best [list $net $distance $arrival]
-    }
-  }
-  if {$best eq {} && $slew >= $clock_slew_limit && $offset + 45.0 < $limit} {
-    set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
-    set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, no leaf near (nearest %s), given its own %s" \
-      [$inst getName] $offset $slew $nearest [$leaf_master getName]]
-    continue
-  }
-  if {$best eq {}} {
-    step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, no leaf found (nearest %s)" \
-      [$inst getName] $offset $slew $nearest]
-    continue
-  }
-  lassign $best net distance arrival
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $net
-  step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, moved from %s to %s (%.1f um, sinks %+.1f ps)" \
-    [$inst getName] $offset $slew [$old_net getName] [$net getName] $distance [expr {$arrival - $mean}]]
-}
-
-# Upsize the drivers of slow clock pins
-# Clock pins must switch within 60 ps at the typical corner. On these
-# wire-bound leaves the typical figure is about 90% of the slow one, so a
-# leaf whose pins pass 55 ps at the slow corner gets a stronger driver.
-set stronger {BUF BUFx16f_ASAP7_75t_L ICG ICGx4_ASAP7_75t_L}
-set slow_nets [dict create]
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$slew > $clock_slew_limit && (![dict exists $slow_nets $net] || $slew > [dict get $slow_nets $net])} {
-    dict set slow_nets $net $slew
-  }
-}
-dict for {net slew} $slow_nets {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-
-  # Move a driver that sits away from its sinks to their median
-  # A trunk driver stays: its sinks are leaf buffers spread over the
-  # branch, and moving it shifts every leaf below it. In main-7's first
-  # pass the trunk driver of evt_tvalid's register moved 24 um to such a
-  # median, and the register's clock pin read 158 ps after the reroute.
-  set xs {}
-  set ys {}
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-      if {[is_buffer [$iterm getInst]]} {
-        set trunk 1
-      }
-    }
-  }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  lassign [$inst getLocation] driver_x driver_y
-  set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  if {!$trunk && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] && $distance > 10.0} {
-    $inst setLocation $x $y
-    step_report [format "Clock net %s: driver %s moved %.1f um to the median of its sinks" \
-      [$net getName] [$inst getName] $distance]
-  }
-
-  set master [[$inst getMaster] getName]
-  set family [regsub {x.*} $master {}]
-  if {![dict exists $stronger $family] || ![regexp {x(\d+)} $master -> drive]
-      || $drive >= [regexp -inline {\d+} [regsub {^[A-Z]+x} [dict get $stronger $family] {}]]} {
-    step_report [format "Clock net %s: pins at %.1f ps, driver %s left as it is" [$net getName] $slew $master]
-    continue
-  }
-  replace_cell [get_cells [$inst getName]] [dict get $stronger $family]
-  step_report [format "Clock net %s: pins at %.1f ps, driver %s from %s to %s" \
-    [$net getName] $slew [$inst getName] $master [dict get $stronger $family]]
-}
-
-# Repair slew, setup and hold on the extracted wires
-# The margins cover the new routes of the changed nets and of their
-# neighbours, and the hold margin keeps the 6 ps that flat timing at the
-# chip may take. Hold repair runs last and may not take setup slack below
-# the setup margin.
-# Upsize the drivers of slow nets
-# repair_design here would buffer with new nets that have no wire in this
-# session (EST-0027). In the first trial it left a 100-load net 13 ps over
-# the limit at FF, so slow nets only get stronger drivers, whose wires are
-# already extracted.
-set_max_transition 290 [current_design]
-report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_before.rpt
-set slow_drivers {}
-foreach line [split [exec cat $reports/${stage}_slew_before.rpt] \n] {
-  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "NULL"} {
-      lappend slow_drivers [$driver getInst]
-    }
-  }
-}
-foreach inst [lsort -unique $slow_drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour] || $master eq "BUFx24_ASAP7_75t_$flavour"} {
-    step_report "Slow net: driver [$inst getName] ($master) left as it is"
-    continue
-  }
-  replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_$flavour
-  step_report "Slow net: driver [$inst getName] from $master to BUFx24_ASAP7_75t_$flavour"
-}
-report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew_after.rpt
-report_slack design
-
-# Repair setup by sizing and flavour only
-# Buffering here builds its trees from the global routes, which on a
-# routed block reach only part of a net's pins (RSZ-0074 on a 13-load
-# fanout net of main-6).
-repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
-report_slack setup
+# Repair hold
+# The 11 ps of margin cover the new routes and keep the 6 ps that flat
+# timing at the chip may take.
 repair_timing -hold -hold_margin 11 -setup_margin 2 -max_buffer_percent 2
-report_slack hold
+report_slack ${mode}_hold
 
 # Legalize only what changed
 # The cells that kept their master and place are locked, so that only new
@@ -323,23 +130,24 @@ foreach net [$block getNets] {
     lappend dirty $net
   }
 }
-set dirty [lsort -unique $dirty]
-set file [open $reports/${stage}_cells.txt w]
+set dirty [lmap net [lsort -unique $dirty] {$net getName}]
+set file [open $reports/${stage}_cells.txt [expr {$mode eq "func" ? "w" : "a"}]]
 foreach inst $changed {
   puts $file [format "%-50s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
     {*}[lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
 }
 close $file
-step_report [format "ECO: %d cells new, resized or moved, %d nets changed" [llength $changed] [llength $dirty]]
+step_report [format "ECO %s: %d cells new, resized or moved, %d nets changed" $mode [llength $changed] [llength $dirty]]
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Keep the changed nets for the router
-set file [open $reports/${stage}_nets.txt w]
-foreach net $dirty {
-  puts $file [$net getName]
+# Keep the changed nets of both sessions for the router
+if {$mode eq "shift"} {
+  set dirty [lsort -unique [concat $dirty [split [string trim [exec cat $reports/${stage}_nets.txt]] \n]]]
 }
+set file [open $reports/${stage}_nets.txt w]
+puts $file [join $dirty \n]
 close $file
 write_db $build/${stage}_placed.odb
-report_slack placed
-report_check_types -max_slew -violators -digits 1 > $reports/${stage}_placed_slew.rpt
+report_slack ${mode}_placed
+report_check_types -max_slew -violators -digits 1 > $reports/${stage}_${mode}_placed_slew.rpt
 puts "Wrote $build/${stage}_placed.odb"
