@@ -140,22 +140,36 @@ are timed from the mean clock arrival with no minimum delay, so the path
 from ``rst_n`` to ``u_core_reset.u_sync.stage1`` is a hold path. The flow
 repairs shift hold only at the clock-tree stage, on the placement
 estimate, with 20 ps of margin, and the ECO repairs the functional mode
-only. The path kept its four hold buffers from that repair, and lost
-20.1 ps between then and sign-off.
+only. The path kept four hold buffers from that repair, which had left
+every shift endpoint at +20.1 ps or more on the estimate.
 
-Most of the loss is in the reference pin of the input delays. The SDC
-takes the register nearest the mean arrival at every corner loaded.
-Sign-off loads SS, TT and FF and picked ``u_spectrogram/square_rows[40]``,
-whose early arrival at FF is 187.7 ps. A session with only FF loaded, on
-the same routes and parasitics, picked ``evt_tvalid``'s register at
-216.8 ps, and read +28.2 ps on the same path. So the flow's sessions, with
-SS and FF loaded, can read input hold at FF up to about 29 ps better than
-sign-off does. The functional inputs have hold budgets too, and they passed at sign-off
+Most of the loss is in the reference register of the input delays. The
+SDC takes the register nearest the mean clock arrival at every corner
+loaded, measured on the parasitics loaded when the SDC is read. Sign-off
+times each corner in a session of its own, on its SPEF, and picked
+``u_spectrogram/square_rows[40]`` at FF, whose early arrival is 187.7 ps.
+The flow's sessions read the SDC before their parasitics, so they pick
+another register, and read this hold better than sign-off does. A trial
+on main-8's routes and sign-off's parasitics (exp-8, below) shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, FF
+     - ``rst_n`` shift hold
+   * - Sign-off
+     - -0.9 ps
+   * - SS, TT and FF loaded, SDC read before the SPEF
+     - +17.8 ps or more (the session's worst shift hold)
+   * - FF alone, SDC read before the SPEF
+     - +17.8 ps or more (the session's worst shift hold)
+   * - FF alone, SPEF read first
+     - -0.2 ps
+
+The functional inputs have hold budgets too, and they passed at sign-off
 (the worst functional hold at FF, +10.6 ps, is on an internal scan path).
-
-The fix is to have the ECO load the typical corner as well, so that its
-reference pins are sign-off's, and repair scan-shift hold on sign-off's
-parasitics in a session of its own.
+The functional ECO session read the same worst setup and hold as sign-off
+(+6.8 and +10.6 ps) in either order, since its worst paths are internal.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +232,28 @@ ps, from ``readback_views_<corner>.log``:
          scan_out       100      631.1     633.5    -2.4       68.0      53.8    14.2
 
 ``runs/signoff.csv`` is this run's.
+
+Fix and trial (exp-8)
+---------------------
+
+Commit 9fcff38 has the ECO read sign-off's SPEF before the SDC and repair
+scan-shift hold in a second session a pass, with FF alone loaded as in
+sign-off, after the functional session. The trial ran both sessions of the
+new ECO at eight threads on main-8's final routes (``5_4_eco``) with
+sign-off's parasitics of the final database, as a third pass:
+
+.. code-block:: text
+
+   func_in    setup WNS     6.8 ps, TNS       0.0 ps, hold WNS    10.6 ps
+   func_hold  setup WNS     6.8 ps, TNS       0.0 ps, hold WNS    11.1 ps
+   ECO func: 0 cells new, resized or moved, 0 nets changed
+   shift_in   setup WNS  4532.1 ps, TNS       0.0 ps, hold WNS    -0.2 ps
+   shift_hold setup WNS  4507.7 ps, TNS       0.0 ps, hold WNS    17.8 ps
+   ECO shift: 2 cells new, resized or moved, 4 nets changed
+
+The shift session put two BUFx2 hold buffers on the path from ``rst_n``.
+
+The clock-tree, shift-hold and global-route stages still read the SDC
+before their estimated parasitics, so their port references are not
+sign-off's. The ECO's sessions, which read sign-off's parasitics, now
+correct for that, and the next clean-clone run has to show it.
