@@ -224,6 +224,16 @@ records named in the last column give the cause and the fix.
      - n/a
      - 76,911
      - :doc:`signoff_main7`
+   * - main-8
+     - 662df94
+     - ``make signoff`` from a clean clone, unattended
+     - +6.8 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF, func); -0.9 (shift, FF)
+     - 0
+     - 0
+     - 76,953
+     - :doc:`signoff_main8`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

@@ -15,53 +15,60 @@ specification is in [doc/specification.rst](doc/specification.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
 **The block is not signed off.** No `signoff run` has yet given SIGNOFF PASS.
-The open items are listed under [Open items](#open-items).
+Run main-8 failed on one scan-shift hold path by 0.9 ps, and its fix has
+not yet run to sign-off. The open items are listed under
+[Open items](#open-items).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-7, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
+The picture is the routed block of run main-8, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
 
 ## Targets and results
 
-Figures are from run main-7: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 42310a6, stopped in
-its second ECO pass and finished by hand at the same commit (see
-[runs/signoff_main7.rst](runs/signoff_main7.rst)), unless the row names
+Figures are from run main-8: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 662df94, unattended
+from synthesis to `signoff run` (see
+[runs/signoff_main8.rst](runs/signoff_main8.rst)), unless the row names
 another run. `runs/signoff.csv` was written by it. Timing through the
 SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-7, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-7 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +5.2 ps (func); +154.0 ps at TT, +219.0 ps at FF | met | main-7 |
-| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +21.0 ps at SS, +17.1 ps at TT, +10.3 ps at FF (func) | met | main-7 |
-| Hold in scan shift | 0 ps | +21.0 ps at SS, +9.8 ps at FF | met | main-7 |
-| Port registers against the mean arrival | 44.4 ps | 47.7 ps at SS (`u_output/dump_ready`, `evt_tready`), 42.3 ps at TT, 39.4 ps at FF | open | main-7 |
-| Clock pin slew at TT | 60 ps | 150.4 ps at `evt_tvalid`'s register, 1 of 10,249 pins over | open | main-7 |
-| Data slew | 320 ps | 260.7 ps at SS, 192.1 ps at FF | met | main-7 |
-| Routing rules | 0 markers | 0 | met | main-7 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-7 |
-| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-7 |
-| SLVT share | 25% | 0.4% (324 of 76,995 cells) | met | main-7 final stage |
-| Fence density (register file and lane) | 70% | 62.3% after the ECO | met | main-7 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-7, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-7 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,995 final | met | synthesis sweep, main-7 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-7 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-7 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-7, `make fourstate` |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-8, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-8 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +6.8 ps (func); +151.8 ps at TT, +213.0 ps at FF | met | main-8 |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +29.4 ps at SS, +18.4 ps at TT, +10.6 ps at FF (func) | met | main-8 |
+| Hold in scan shift | 0 ps | +29.4 ps at SS, +14.7 ps at TT, -0.9 ps at FF (`rst_n` to `u_core_reset.u_sync.stage1`, 1 of 21,624 endpoints) | open | main-8 |
+| Port registers against the mean arrival | 44.4 ps | 35.3 ps at SS (`evt_tvalid`), 29.3 ps at TT, 26.7 ps at FF | met | main-8 |
+| Clock pin slew at TT | 60 ps | 48.2 ps, 0 of 10,249 pins over | met | main-8 |
+| Data slew | 320 ps | 284.6 ps at SS, 190.7 ps at FF | met | main-8 |
+| Routing rules | 0 markers | 0 | met | main-8 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-8 |
+| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-8 |
+| SLVT share | 25% | 0.4% (331 of 76,953 cells) | met | main-8 final stage |
+| Fence density (register file and lane) | 70% | 62.3% after the ECO | met | main-8 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-8, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-8 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,953 final | met | synthesis sweep, main-8 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-8 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-8 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-8, `make fourstate` |
 
-The whole run gave SIGNOFF FAIL with 28 checks passed and the clocks check
-failed on the two open rows above, which have one cause: the tree builder
-hung `evt_tvalid`'s register on a trunk net far from its driver, and the
-ECO moved that driver. The fix is in the clock-tree stage since commit
-e9f7700 and has not yet run to sign-off. The project's clock report failed
-on the same port register. The views read back within every port budget
-at SS and FF.
+The whole run gave SIGNOFF FAIL with 28 checks passed and the slack check
+failed on the one open row above. The clocks, which failed main-7, passed:
+the clock-tree stage gives a register on a trunk net its own leaf (commit
+e9f7700). The shift hold miss has two causes in the ECO: it repaired only
+the functional mode, and it read the SDC before sign-off's parasitics, so
+its input delays took another reference register than sign-off's and read
+this path 18 ps better. Commit 9fcff38 reads the parasitics first and adds
+a shift-mode hold session at FF. On main-8's routes (trial exp-8) that
+session read the path at -0.2 ps and repaired it to +17.8 ps with two hold
+buffers. It has not yet run to sign-off from a clean clone. The project's
+clock report, the views' read-back at SS and FF, both scan shift runs and
+the four-state simulation passed.
 
 ## RTL freeze
 
@@ -139,40 +146,41 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Not signed off.** Run main-7, a clean clone at 42310a6, routed the
-  block with no violation and failed on the clocks: the tree builder had
-  hung `evt_tvalid`'s register on a level-3 net, 126 um from its driver,
-  and after the ECO moved that driver and routed the block again, the
-  register's clock pin read 158.1 ps at SS (60 ps at TT allowed), and a
-  port register on a leaf below the same net, `u_output/dump_ready`
-  (`evt_tready`), lay +47.7 ps from the mean arrival (44.4 ps allowed).
-  Commit e9f7700 gives such a register a leaf buffer of its own at the
-  clock-tree stage and keeps the ECO off trunk drivers. On main-7's
-  placement it left no clock pin over 60 ps at TT at global routing
-  ([runs/signoff_main7.rst](runs/signoff_main7.rst)). The next clean-clone
-  run has to show it on the routes.
-- **`make signoff`.** Main-7 ran at one commit from a clean clone, but was
-  stopped in its second ECO pass and finished by hand at that commit, so
-  it is not the sign-off run of record. Synthesis to detailed routing took
-  67 min at eight threads, each ECO pass about 100 min.
+- **Not signed off.** Run main-8, a clean clone at 662df94, ran
+  unattended from synthesis to `signoff run` in 3 h 56 min at eight
+  threads and failed on one hold path in scan shift: `rst_n` into the first
+  stage of its synchronizer, -0.9 ps at FF. In the functional mode that
+  path has no hold check, because `rst_n` is asynchronous. The ECO
+  repaired only the functional mode, and read the SDC before sign-off's
+  parasitics, so its input delays took another reference register than
+  sign-off's. Commit 9fcff38 fixes both. On main-8's routes it repaired
+  the path to +17.8 ps at placement (trial exp-8, see
+  [runs/signoff_main8.rst](runs/signoff_main8.rst)). The next clean-clone
+  run has to show it at sign-off.
+- **Earlier stages' port references.** The clock-tree, shift-hold and
+  global-route stages still read the SDC before their estimated
+  parasitics, so their port delays count from other registers than
+  sign-off's. Only the ECO, on sign-off's parasitics, reads them as
+  sign-off does.
 - **ECO.** Each pass drops only the wires of the nets it changed and routes
-  again. In main-7 all four incremental attempts (two a pass) stopped on
-  DRT-1231 at the start of the router's third iteration, on scan pins of
-  untouched flops, and each pass fell back to routing from the guides
-  (50 min). Three attempts to keep the route incremental have stopped the
-  same way: retrying with the named pins' nets, running `pin_access`
-  first, and adding the nets of the cells beside each changed cell (see
-  [runs/signoff_main7.rst](runs/signoff_main7.rst)). The 141 metal spacing
-  markers on M1 that keep the router ripping up nets have not been
-  located. The full reroute stays the fallback and costs about 50 min a
-  pass.
+  again. In main-8 both passes routed incrementally (70 and 37 min). The
+  first attempt of the first pass stopped on DRT-1231 after 1,909 s on a
+  scan-enable pin of an untouched flop, and the retry with that pin's net
+  routed with no violation. The second pass, with 3 cells and 6 nets
+  changed, still met 257 markers after the router's first iteration, so
+  the markers come from the untouched routes as the router reads the
+  database again, not from the changes. In main-7 every incremental
+  attempt had stopped on DRT-1231, and three attempts to avoid that
+  (retrying with the named nets, `pin_access` first, the neighbours' nets)
+  did not remove it. The route from the guides (about 50 min) stays the
+  fallback for a third stop.
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC for both
   modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
   a session, from sign-off's SPEF; `make readback` reads them back on a
-  wrapper. Main-7's views read back with every group within its budget at
+  wrapper. Main-8's views read back with every group within its budget at
   SS and FF. They are not committed yet, since no run has signed off.
   ASAP7 has one set of extraction rules, so both SPEF files are equal, and
   `write_timing_model` leaves the derates out of the models (see
