@@ -7,10 +7,13 @@ chains. This page gives what you need to place, connect, power and time an
 instance. Ports and registers are in :doc:`interface`, the outline and pin
 plan in :doc:`floorplan`.
 
-Figures marked main-4 come from run main-4 and its final database (see
-*Clean checkout through make signoff (main-4)*). That run is not signed
-off, and its figures will be replaced by those of the next run. Timing
-through the SRAMs rests on their typical-only views and is an estimate.
+Figures marked main-8 come from run main-8, a sign-off run from a clean
+clone of commit 662df94, and its final database (see *Clean clone at one
+commit, the reset input in scan shift (main-8)*). That run is not signed
+off, because one scan-shift hold path (``rst_n`` to
+``u_core_reset.u_sync.stage1``) misses by 0.9 ps at FF. Every other check
+passed. Timing through the SRAMs rests on their typical-only views and is
+an estimate.
 
 Placement
 ---------
@@ -21,12 +24,12 @@ west edge. Leave the west edge free for those routes. The other two edges
 carry no pins.
 
 Signals use M1 to M7 only. The abstract blocks M1 to M7 from the origin to
-259.21 x 128.92 um, the extent of the block's own shapes, so a band of
-about 2.1 um along the east and north edges is open on every layer. Keep
-your routes out of that band, or give the block a halo. On M8 and M9 the
-abstract declares only the block's own straps (see Power), so your straps
-on those layers can run over the whole block where they line up with
-them.
+259.21 x 128.87 um (main-8), the extent of the block's own shapes, so a
+band of about 2.1 um along the east edge and 1.8 um along the north edge
+is open on every layer. Keep your routes out of that band, or give the
+block a halo. On M8 and M9 the abstract declares only the block's own
+straps (see Power), so your straps on those layers can run over the whole
+block where they line up with them.
 
 Pin order
 ---------
@@ -43,8 +46,8 @@ and from the north on the west edge. Every pin is 0.024 um wide and reaches
    * - Edge
      - Pins, in order
      - Layer
-     - Pitch (main-4)
-     - Span (main-4)
+     - Pitch (main-8)
+     - Span (main-8)
    * - South
      - ``bin_tdata[0]`` to ``bin_tdata[95]``, ``bin_tvalid``, ``bin_tlast``,
        ``evt_tdata[0]`` to ``evt_tdata[127]``, ``evt_tvalid``,
@@ -75,24 +78,24 @@ Clocks and resets
 
    * - Clock
      - What the chip must supply
-     - Insertion at SS, min / mean / max (main-4)
-     - Insertion at FF, min / mean / max (main-4)
+     - Insertion at SS, min / mean / max (main-8)
+     - Insertion at FF, min / mean / max (main-8)
    * - ``clk``
      - 1.125 GHz (888.889 ps) core clock, from the DFE's clock tree
-     - 295.5 / 332.2 / 379.4 ps
-     - 185.3 / 206.1 / 241.4 ps
+     - 293.6 / 331.9 / 382.3 ps
+     - 183.5 / 205.4 / 233.8 ps
    * - ``pclk``
      - 200 MHz APB clock, asynchronous to ``clk``
-     - 98.4 / 106.0 / 112.8 ps
-     - 57.8 / 64.3 / 68.0 ps
+     - 99.5 / 107.5 / 113.1 ps
+     - 58.9 / 66.0 / 71.3 ps
 
 Insertion runs from the clock port to every register's clock pin, 10,046
-sinks on ``clk`` and 208 on ``pclk``, with the constraints' BUFx4 driver in
-front of the port (``make clock-report`` on the final database with
-sign-off's parasitics). The mean is the figure that the port budgets count
-from. The timing models carry the same trees without the driver as their
-clock-tree arcs, 269.1 to 371.2 ps at SS and 173.5 to 237.7 ps at FF on
-``clk`` (main-4 views). The port budgets assume that the DFE's registers
+sinks on ``clk`` and 208 on ``pclk`` (main-8), with the constraints' BUFx4
+driver in front of the port (``make clock-report`` on the final database
+with sign-off's parasitics). The mean is the figure that the port budgets
+count from. The timing models carry the same trees without the driver as
+their clock-tree arcs, 267.9 to 374.6 ps at SS and 172.1 to 231.8 ps at FF
+on ``clk`` (main-8 views). The port budgets assume that the DFE's registers
 are clocked at the block's mean arrival. If your tree reaches them earlier
 or later, the difference comes out of the budgets.
 
@@ -184,7 +187,7 @@ and their budget is nominal. ``rst_n`` and ``presetn`` are bounded to one
 check. ``scan_mode`` and ``scan_en`` must stay low in functional operation.
 
 The block's own slack on these budgets, timed from the final database with
-sign-off's parasitics, one corner a session (main-4, ``make readback``):
+sign-off's parasitics, one corner a session (main-8, ``make readback``):
 
 .. list-table::
    :header-rows: 1
@@ -196,34 +199,44 @@ sign-off's parasitics, one corner a session (main-4, ``make readback``):
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +256.4 ps
-     - +385.7 ps
-     - +61.2 ps
-     - +18.2 ps
+     - +258.4 ps
+     - +386.1 ps
+     - +78.5 ps
+     - +25.1 ps
    * - Event stream in
-     - +5.8 ps
-     - +201.4 ps
-     - +90.9 ps
-     - +34.6 ps
+     - +25.1 ps
+     - +213.0 ps
+     - +67.4 ps
+     - +22.9 ps
    * - Event stream out
-     - +246.1 ps
-     - +343.0 ps
-     - +72.6 ps
-     - +32.4 ps
+     - +244.5 ps
+     - +346.9 ps
+     - +69.3 ps
+     - +30.6 ps
    * - APB in
-     - +2325.6 ps
-     - +2400.5 ps
-     - +40.4 ps
-     - +10.3 ps
+     - +2320.5 ps
+     - +2397.0 ps
+     - +62.4 ps
+     - +18.2 ps
    * - APB out
-     - +2001.8 ps
-     - +2246.2 ps
-     - +373.6 ps
-     - +180.8 ps
+     - +1986.0 ps
+     - +2236.9 ps
+     - +378.8 ps
+     - +182.8 ps
+   * - Scan in
+     - +512.0 ps
+     - +636.7 ps
+     - +56.8 ps
+     - +18.9 ps
+   * - Scan out
+     - +515.0 ps
+     - +633.5 ps
+     - +109.1 ps
+     - +53.8 ps
 
-``evt_tready`` is the tight one. Its buffer tree leaves 5.8 ps of setup at
-SS, which is also the block's worst setup slack at sign-off (main-4), so do
-not spend more than its 400 ps outside the block.
+``evt_tready`` is the tight one. Its buffer tree leaves +25.1 ps of setup
+at SS (main-8), the least of any group. Do not spend more than its 400 ps
+outside the block.
 
 Hold margin for flat timing
 ---------------------------
@@ -233,11 +246,13 @@ with its neighbours than when the block is timed alone. The block therefore
 targets at least +6 ps of hold at SS and FF at sign-off. The flow repairs
 hold with 15 ps beyond the 8 ps uncertainty at the clock-tree and
 global-route stages and 11 ps in the ECO, on sign-off's parasitics, so
-that the reroutes keep the 6 ps. Run main-7 (not signed off, for its clock
-misses) left +21.0 ps at SS and +10.3 ps at FF in the functional mode, and
-+9.8 ps at FF in scan shift. Run main-4, before the wider margins, left
-+2.8 ps at FF. Setup stays positive: +5.2 ps at SS in main-7. Time the
-block flat at FF before you freeze a chip around it.
+that the reroutes keep the 6 ps. Run main-8 left +29.4 ps at SS and
++10.6 ps at FF in the functional mode. In scan shift it left -0.9 ps at FF
+on one path, from ``rst_n`` to ``u_core_reset.u_sync.stage1``, which is
+timed for hold only in shift. The cause and the fix are given in *Clean
+clone at one commit, the reset input in scan shift (main-8)*. Setup stays
+positive, with +6.8 ps at SS (main-8). Time the block flat at FF before you
+freeze a chip around it.
 
 Power
 -----
@@ -263,15 +278,15 @@ straps, 10 points on VDD and 15 on VSS, which stand for the bumps at a
    * - Figure
      - Value
      - Run
-   * - Block power, ``workload`` test
-     - 44.5 mW (estimate)
-     - main-4
+   * - Block power, ``workload`` test at TT
+     - 44.8 mW (estimate)
+     - main-8
    * - Static drop on VDD
-     - 2.32% (16.2 mV), estimate
-     - main-4
+     - 2.32% (16.3 mV), estimate
+     - main-8
    * - Static drop on VSS
      - 1.53%, estimate
-     - main-4
+     - main-8
    * - SRAM power in the analysis
      - 4 mW for HIST (256x256), 2.5 mW each for SPG and CYC0 (256x128),
        2 mW each for MAT0 and MAT1 (64x256), 13 mW in all
@@ -286,7 +301,7 @@ Scan
 ----
 
 Every flop is a mux-scan flop, and the 10,248 flops form eight chains of
-1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-4). Chain 6
+1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-8). Chain 6
 starts with the 207 ``pclk`` flops and crosses to its 1,074 ``clk`` flops
 through ``scan_lockup_latch``, a latch on ``pclk`` that is transparent while
 ``pclk`` is low. Every scan cell inverts, so ``scan_out`` is inverted
@@ -299,8 +314,11 @@ In shift, ``scan_mode`` and ``scan_en`` are high and the tester drives
 5 ns of input and output delay around the mean ``clk`` arrival. The latch
 lets the two clock ports arrive up to half a shift period apart, and
 ``make scan-shift`` flushed all eight chains both with the clocks together
-and with ``clk`` 3 ns behind ``pclk`` (main-4). Hold in shift was +17.1 ps
-at SS and +2.8 ps at FF (main-4).
+and with ``clk`` 3 ns behind ``pclk`` (main-8). Hold in shift was +29.4 ps
+at SS, +14.7 ps at TT and -0.9 ps at FF (main-8). The minimum input delay
+in shift is zero, so ``rst_n`` has a hold check into the first stage of its
+synchronizer, and that path is the miss at FF (see Hold margin for flat
+timing).
 
 Views
 -----
@@ -369,8 +387,8 @@ The read-back fails when a port group misses its budget on the views, when
 the SDC gives a port another budget, when a pin is on another edge or out
 of the pin file's order, or when a port lacks its setup, hold or
 clock-to-output arc. The table gives the slack on the views and its
-difference from the block's own slack (views minus block), on the main-4
-database with the views of the current ``make views``.
+difference from the block's own slack (views minus block), on the main-8
+database and its views.
 
 .. list-table::
    :header-rows: 1
@@ -382,30 +400,40 @@ database with the views of the current ``make views``.
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +281.5 (+25.2)
-     - +394.3 (+8.6)
-     - +85.1 (+23.9)
-     - +35.7 (+17.4)
+     - +283.8 (+25.4)
+     - +398.9 (+12.8)
+     - +101.4 (+22.8)
+     - +39.4 (+14.4)
    * - Event stream in
-     - +39.5 (+33.8)
-     - +215.6 (+14.2)
-     - +115.3 (+24.4)
-     - +52.8 (+18.2)
+     - +59.2 (+34.1)
+     - +230.7 (+17.7)
+     - +89.2 (+21.8)
+     - +36.7 (+13.8)
    * - Event stream out
-     - +239.3 (-6.8)
-     - +344.7 (+1.7)
-     - +102.6 (+30.0)
-     - +44.6 (+12.2)
+     - +237.4 (-7.1)
+     - +344.5 (-2.5)
+     - +99.7 (+30.4)
+     - +45.6 (+14.9)
    * - APB in
-     - +2334.2 (+8.6)
-     - +2405.0 (+4.5)
-     - +51.5 (+11.1)
-     - +15.5 (+5.2)
+     - +2329.2 (+8.7)
+     - +2401.6 (+4.6)
+     - +74.6 (+12.2)
+     - +24.3 (+6.0)
    * - APB out
-     - +1992.3 (-9.4)
-     - +2242.3 (-3.8)
-     - +402.2 (+28.6)
-     - +194.4 (+13.6)
+     - +1976.5 (-9.5)
+     - +2233.3 (-3.6)
+     - +407.9 (+29.1)
+     - +196.7 (+14.0)
+   * - Scan in
+     - +538.0 (+26.0)
+     - +650.3 (+13.6)
+     - +75.2 (+18.4)
+     - +26.8 (+7.9)
+   * - Scan out
+     - +507.8 (-7.3)
+     - +631.1 (-2.4)
+     - +137.8 (+28.6)
+     - +68.0 (+14.2)
 
 All figures are in ps. Every group met its budget at both corners, all 229
 south and 103 west pins stood in order on their edges, and no arc was
@@ -413,4 +441,5 @@ missing. The views read up to 34 ps more setup slack and up to 30 ps more
 hold slack than the block has, the size of the missing 5% derate on a
 330 ps clock tree at SS. Subtract the difference from the views' slack, or
 time flat, wherever a group comes near its budget. ``evt_tready`` at SS is
-such a case: the views give +39.5 ps where the block has +5.8 ps.
+such a case: the views give +59.2 ps where the block has +25.1 ps
+(main-8).
