@@ -257,3 +257,9 @@ The clock-tree, shift-hold and global-route stages still read the SDC
 before their estimated parasitics, so their port references are not
 sign-off's. The ECO's sessions, which read sign-off's parasitics, now
 correct for that, and the next clean-clone run has to show it.
+
+The trial's route was stopped after 16 minutes, before it ended, to free
+the memory for run pre-9. That run takes main-8's database up to the
+detailed route and runs the rest of ``make signoff`` at commit 7c03283,
+as the next clean-clone run will. Its figures are not part of this
+record.
