@@ -25,7 +25,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views signoff scan-shift layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early \
         readback cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -184,6 +184,16 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SIGNOFF_SPEF)/SS.spef flow/sc
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/ifd.gds
 	cp flow/pin_order.txt $(BUILD)/views/
+
+# Copy the views that sign-off compares with a build ([[rebuilt]]) into
+# views/, after a make signoff at THREADS=8, for a commit
+COMMITTED_VIEWS := ifd.lef ifd_slow.lib ifd_fast.lib
+
+views-commit:
+	for view in $(COMMITTED_VIEWS); do \
+	  test -s $(BUILD)/views/$$view || { echo "views-commit: $(BUILD)/views/$$view is missing"; exit 1; }; \
+	  cp $(BUILD)/views/$$view views/$$view || exit 1; \
+	done
 
 # Read the views back on a wrapper as the chip would, one corner a session
 # The block part times the final database itself for the comparison, and

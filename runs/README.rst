@@ -234,6 +234,17 @@ records named in the last column give the cause and the fix.
      - 0
      - 76,953
      - :doc:`signoff_main8`
+   * - main-9
+     - 0d1ad52
+     - ``make signoff`` from a clean clone, unattended; still in the first
+       ECO pass's route when last recorded
+     - +6.0 (ECO estimate, pass 1)
+     - 0
+     - +11.0 (ECO estimate, FF, func); +17.8 (shift, FF)
+     - 0
+     - 0 (detailed route)
+     - 76,911 (global route)
+     - :doc:`signoff_main9`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

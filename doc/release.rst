@@ -1,0 +1,117 @@
+Release notes, 1.0
+==================
+
+Release 1.0 hands the interference detector to chip integration as a hard
+block: one flat ASAP7 instance of 261.36 x 130.68 um with five SRAMs, a
+1.125 GHz core clock and a 200 MHz APB clock, built with one
+cyclic-feature lane. What the integrator needs to place, connect, power
+and time it is in :doc:`integration`; ports and registers are in
+:doc:`interface`.
+
+Commit and run
+--------------
+
+Release 1.0 is not yet built. The release is one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of the release
+commit, beside the locked limits, followed by ``signoff run
+signoff/ifd.toml --release`` on its build. Its record in ``runs/`` will
+name the commit, and this section will then name the record.
+
+Sign-off verdict
+----------------
+
+No run has yet given SIGNOFF PASS. The last complete sign-off run,
+main-8, failed on one scan-shift hold path (``rst_n`` to
+``u_core_reset.u_sync.stage1``, -0.9 ps at FF), whose fix is in the ECO
+(README, Open items). The release verdict will be the release run's.
+
+Hand-off list
+-------------
+
+``make views`` builds every view into ``build/ifd/views`` from the final
+database of ``make signoff`` and sign-off's parasitics of it, one OpenROAD
+session for each timing model and each mode's SDC. The abstract and the
+two timing models are committed under ``views/`` and compared with each
+build by sign-off's ``[[rebuilt]]`` entries; the rest are rebuilt from the
+release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - View
+     - Committed
+     - How it is built
+   * - ``ifd.gds``
+     - no
+     - the final GDS (``6_final.gds``), streamed by KLayout from the final
+       database after fill; the fakeram cells are empty, since the macros
+       have no layout
+   * - ``ifd.lef``
+     - yes
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database;
+       the M8 and M9 obstructions are then rewritten to the block's own
+       straps, so that the chip's grid keeps those layers, and M9 holds
+       only the ten supply pins
+   * - ``ifd.v``
+     - no
+     - ``write_verilog`` of the final database, with scan and every repair
+       buffer
+   * - ``ifd_func.sdc``, ``ifd_shift.sdc``
+     - no
+     - ``write_sdc`` of each mode's constraints, read on the final database
+       after sign-off's SS parasitics, so that each port delay names the
+       register nearest the mean clock arrival
+   * - ``ifd_slow.spef``, ``ifd_fast.spef``
+     - no
+     - sign-off's extraction of the final database (``signoff run --only
+       parasitics``), equal at both corners because ASAP7 has one set of
+       extraction rules
+   * - ``ifd_slow.lib``, ``ifd_fast.lib``
+     - yes
+     - ``write_timing_model``, one corner a session with only that corner
+       loaded, on sign-off's parasitics and the functional constraints
+       without their ``set_driving_cell`` commands and with no input
+       transition, so that the chip's own driver is counted once
+   * - ``pin_order.txt``
+     - no
+     - a copy of ``flow/pin_order.txt``, the order of the south and west
+       edges
+
+``make readback`` reads the views back on a wrapper as the chip would
+(section Read-back of the integration notes), and sign-off plants a moved
+pin and a dropped arc in them to show that the read-back fails on each.
+
+Known limits
+------------
+
+Each limit is also listed in the README's Open items, with what was run
+and what wasn't.
+
+- **SRAM views.** The fakeram views are typical only and are derated by
+  10% at SS and FF. Every timing figure through an SRAM, the SRAM power
+  and so the block power and both static drops are estimates. The GDS
+  holds empty SRAM cells, because the macros have no layout.
+- **Timing models.** ``write_timing_model`` leaves the 5% and 10% derates
+  out of the models, so the views read more slack than the block has: up
+  to 34 ps of setup and 30 ps of hold at SS on main-8's views (section
+  Read-back of the integration notes). Time the block flat wherever a
+  port group comes near its budget.
+- **Parasitics.** ASAP7 has one set of extraction rules, so the SS and FF
+  SPEF files are equal.
+- **Abstract.** The abstract blocks M1 to M7 only up to the extent of the
+  block's own shapes, which leaves a band of about 2 um open along the
+  east and north edges; keep routes out of it or give the block a halo.
+- **Scan.** The shift simulation flushes all eight chains without real
+  delays and simulates no capture. Hold in shift rests on the sign-off
+  timing. No test patterns are delivered.
+- **Function.** No test reaches a wrap of the integration number (65,536
+  integrations), STATUS bit 4 after the integrations-ended count has
+  stopped, or an APB master that holds an access through ``presetn``.
+  Mutants 91, 101 and 107 survive the testbench; their SymbiYosys proofs
+  under ``tests/mutants/`` are run by hand, not by ``make ci``.
+- **Flow.** The clock-tree, shift-hold and global-route stages read the
+  SDC before their estimated parasitics, so their port references differ
+  from sign-off's; the ECO, on sign-off's parasitics, corrects for that.
+  The ECO's first route of its first pass stops on DRT-1231 at a pin it did
+  not touch, and its retry with that pin's net routes clean.

@@ -1,0 +1,73 @@
+Clean clone at one commit, with the shift-hold session in the ECO (main-9)
+==========================================================================
+
+Run main-9 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit 0d1ad52, placed beside the locked limits, with the
+build folder empty. It is the first clean-clone run whose ECO reads
+sign-off's parasitics before the SDC and repairs scan-shift hold in a
+session of its own at FF (commit 9fcff38). It started at 01:51. Figures
+are at SS for setup and FF for hold, from each stage's own report, and on
+sign-off's parasitics of the stage's input in the ECO.
+
+This record is written while the run goes on, and says how far it has
+got.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Setup WNS (TNS)
+     - Hold WNS
+     - Cells
+   * - Placement
+     - 02:09
+     - ideal clocks
+     - ideal clocks
+     - 61,904
+   * - Clock trees, then shift hold
+     - 02:19
+     - -3.7 ps (-3.9 ps)
+     - +12.5 ps (func), +20.1 ps (shift)
+     - 76,571
+   * - Global route, after repair
+     - 02:24
+     - -8.6 ps (-23.5 ps)
+     - +11.7 ps
+     - 76,911
+   * - Detailed route, 0 violations
+     - 04:24 (120 min)
+     - -7.9 ps (-8.6 ps), sign-off SPEF
+     - +5.7 ps
+     -
+   * - ECO pass 1, functional session
+     - 04:33
+     - +6.0 ps (0), ECO estimate
+     - +11.0 ps
+     - 43 cells changed, 87 nets
+   * - ECO pass 1, shift session at FF
+     - 04:33
+     - n/a (shift)
+     - -0.7 ps before, +17.8 ps after
+     - 2 cells changed, 4 nets
+   * - ECO pass 1, route attempt 1
+     - 05:45 (4,250 s)
+     - stopped on DRT-1231 at ``u_classifier/end_generation[4]`` SE
+     -
+     - 91 nets
+   * - ECO pass 1, route attempt 2
+     - running
+     -
+     -
+     - 92 nets, with ``scan_en_leaf_538_net``
+
+Every figure up to the ECO's first functional session equals main-8's, and
+the functional session changed the same 43 cells and 87 nets, so the flow
+repeats exactly at eight threads on this machine. This machine is slower
+than main-8's: placement ended 18 min after the start (main-8: 9 min), the
+detailed route took 120 min (main-8: 60 min), and the ECO's first route
+attempt stopped after 4,250 s (main-8: 1,909 s) at the same pin.
+
+The shift session is the fix of main-8's one miss. On main-9's placed ECO
+it read ``rst_n``'s shift hold at FF at -0.7 ps on sign-off's parasitics
+of the detailed route and repaired it to +17.8 ps with two hold buffers.

@@ -12,7 +12,9 @@ count comes nearest the specification's estimate of 50,000, so it has the
 five SRAMs SPG, CYC0, HIST, MAT0 and MAT1 rather than six (see
 [runs/synth_lanes.rst](runs/synth_lanes.rst)). The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
-and registers in [doc/interface.rst](doc/interface.rst).
+and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
+and their known limits in the release notes,
+[doc/release.rst](doc/release.rst).
 
 **The block is not signed off.** No `signoff run` has yet given SIGNOFF PASS.
 Run main-8 failed on one scan-shift hold path by 0.9 ps, and its fix has
@@ -105,6 +107,7 @@ default four threads.
 | `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails above an 8% screen |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
 | `make views`, `make readback` | the hand-off views, and their read-back on a wrapper as the chip reads them (see [doc/integration.rst](doc/integration.rst)) |
+| `make views-commit` | copies the abstract LEF and both timing models from the build into `views/`, after a `make signoff` at eight threads, for sign-off's comparison of committed and built views |
 | `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
@@ -155,8 +158,13 @@ folder outside the checkout if you want the results to survive it.
   parasitics, so its input delays took another reference register than
   sign-off's. Commit 9fcff38 fixes both. On main-8's routes it repaired
   the path to +17.8 ps at placement (trial exp-8, see
-  [runs/signoff_main8.rst](runs/signoff_main8.rst)). The next clean-clone
-  run has to show it at sign-off.
+  [runs/signoff_main8.rst](runs/signoff_main8.rst)). Run main-9, a clean
+  clone of 0d1ad52, is the clean-clone run that has to show it at
+  sign-off. As far as it has been recorded
+  ([runs/signoff_main9.rst](runs/signoff_main9.rst)) it repeats main-8
+  exactly up to the ECO, whose new shift session read the path at -0.7 ps
+  at FF on sign-off's parasitics and repaired it to +17.8 ps with two hold
+  buffers; it has not reached sign-off.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
@@ -181,7 +189,10 @@ folder outside the checkout if you want the results to survive it.
   modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
   a session, from sign-off's SPEF; `make readback` reads them back on a
   wrapper. Main-8's views read back with every group within its budget at
-  SS and FF. They are not committed yet, since no run has signed off.
+  SS and FF. The abstract and both timing models are not committed yet:
+  `make views-commit` copies them into `views/` from the next clean-clone
+  run's build, ahead of the release run, whose `[[rebuilt]]` entries
+  compare them with the views it builds.
   ASAP7 has one set of extraction rules, so both SPEF files are equal, and
   `write_timing_model` leaves the derates out of the models (see
   [doc/integration.rst](doc/integration.rst)).
