@@ -190,6 +190,7 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SIGNOFF_SPEF)/SS.spef flow/sc
 COMMITTED_VIEWS := ifd.lef ifd_slow.lib ifd_fast.lib
 
 views-commit:
+	mkdir -p views
 	for view in $(COMMITTED_VIEWS); do \
 	  test -s $(BUILD)/views/$$view || { echo "views-commit: $(BUILD)/views/$$view is missing"; exit 1; }; \
 	  cp $(BUILD)/views/$$view views/$$view || exit 1; \

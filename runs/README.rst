@@ -236,11 +236,11 @@ records named in the last column give the cause and the fix.
      - :doc:`signoff_main8`
    * - main-9
      - 0d1ad52
-     - ``make signoff`` from a clean clone, unattended; still in the first
-       ECO pass's route when last recorded
-     - +6.0 (ECO estimate, pass 1)
+     - ``make signoff`` from a clean clone, unattended; in the second ECO
+       pass's route when last recorded
+     - +6.1 (sign-off SPEF, pass 1 routes)
      - 0
-     - +11.0 (ECO estimate, FF, func); +17.8 (shift, FF)
+     - +10.3 (sign-off SPEF, pass 1 routes, FF, func); +17.8 (shift, FF)
      - 0
      - 0 (detailed route)
      - 76,911 (global route)

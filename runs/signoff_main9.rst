@@ -56,10 +56,25 @@ got.
      -
      - 91 nets
    * - ECO pass 1, route attempt 2
+     - 07:04 (4,730 s)
+     - 0 violations
+     -
+     - 92 nets, with ``scan_en_leaf_538_net``
+   * - ECO pass 2, functional session
+     - 07:14
+     - +6.1 ps (0) before, +6.1 ps after, sign-off SPEF of pass 1's routes
+     - +10.3 ps before, +11.1 ps after
+     - 4 cells changed, 8 nets
+   * - ECO pass 2, shift session at FF
+     - 07:14
+     - n/a (shift)
+     - +17.8 ps, nothing to repair
+     - 0 cells changed
+   * - ECO pass 2, route
      - running
      -
      -
-     - 92 nets, with ``scan_en_leaf_538_net``
+     - 8 nets
 
 Every figure up to the ECO's first functional session equals main-8's, and
 the functional session changed the same 43 cells and 87 nets, so the flow
@@ -68,6 +83,8 @@ than main-8's: placement ended 18 min after the start (main-8: 9 min), the
 detailed route took 120 min (main-8: 60 min), and the ECO's first route
 attempt stopped after 4,250 s (main-8: 1,909 s) at the same pin.
 
-The shift session is the fix of main-8's one miss. On main-9's placed ECO
-it read ``rst_n``'s shift hold at FF at -0.7 ps on sign-off's parasitics
-of the detailed route and repaired it to +17.8 ps with two hold buffers.
+The shift session is the fix of main-8's one miss. In the first pass it
+read ``rst_n``'s shift hold at FF at -0.7 ps on sign-off's parasitics of
+the detailed route and repaired it to +17.8 ps with two hold buffers. The
+second pass, on sign-off's parasitics of the first pass's routes, read
+the worst shift hold at FF at +17.8 ps and left it.

@@ -164,7 +164,9 @@ folder outside the checkout if you want the results to survive it.
   ([runs/signoff_main9.rst](runs/signoff_main9.rst)) it repeats main-8
   exactly up to the ECO, whose new shift session read the path at -0.7 ps
   at FF on sign-off's parasitics and repaired it to +17.8 ps with two hold
-  buffers; it has not reached sign-off.
+  buffers. On sign-off's parasitics of the first ECO pass's routes it read
+  setup +6.1 ps at SS, hold +10.3 ps at FF and shift hold +17.8 ps at FF;
+  it has not reached sign-off.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
