@@ -173,3 +173,18 @@ build = "python3 tests/readback/drop_arc.py"
 command = "make readback READBACK_PARTS=views THREADS=2"
 says = "arc missing: hold of evt_tready"
 needs = ["build/ifd/views/ifd_slow.lib", "build/ifd/views/ifd_fast.lib"]
+
+# Committed views
+# views/ holds the abstract and both timing models of the last sign-off
+# build (make views-commit); each must equal the one this build writes.
+[[rebuilt]]
+committed = "views/ifd.lef"
+built = "build/ifd/views/ifd.lef"
+
+[[rebuilt]]
+committed = "views/ifd_slow.lib"
+built = "build/ifd/views/ifd_slow.lib"
+
+[[rebuilt]]
+committed = "views/ifd_fast.lib"
+built = "build/ifd/views/ifd_fast.lib"
