@@ -236,14 +236,13 @@ records named in the last column give the cause and the fix.
      - :doc:`signoff_main8`
    * - main-9
      - 0d1ad52
-     - ``make signoff`` from a clean clone, unattended; in the second ECO
-       pass's route when last recorded
-     - +6.1 (sign-off SPEF, pass 1 routes)
+     - ``make signoff`` from a clean clone, unattended: SIGNOFF PASS
+     - +6.8 (sign-off)
      - 0
-     - +10.3 (sign-off SPEF, pass 1 routes, FF, func); +17.8 (shift, FF)
+     - +10.8 (sign-off, FF, func); +10.7 (shift, FF)
      - 0
-     - 0 (detailed route)
-     - 76,911 (global route)
+     - 0
+     - 76,956
      - :doc:`signoff_main9`
 
 The trial row combines the placement and clock tree of one commit with the

@@ -9,8 +9,8 @@ session of its own at FF (commit 9fcff38). It started at 01:51. Figures
 are at SS for setup and FF for hold, from each stage's own report, and on
 sign-off's parasitics of the stage's input in the ECO.
 
-This record is written while the run goes on, and says how far it has
-got.
+It ended at 09:25 with SIGNOFF PASS (7 h 34 min on this machine), and
+``runs/signoff.csv`` is its record.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +71,15 @@ got.
      - +17.8 ps, nothing to repair
      - 0 cells changed
    * - ECO pass 2, route
-     - running
-     -
+     - 08:16 (3,750 s)
+     - 0 violations
      -
      - 8 nets
+   * - Sign-off (``signoff run`` from 08:48)
+     - 09:25
+     - +6.8 ps (SS), +151.8 ps (TT), +213.1 ps (FF)
+     - func +29.4 / +18.4 / +10.8 ps, shift +29.4 / +18.4 / +10.7 ps (SS / TT / FF)
+     - 76,956
 
 Every figure up to the ECO's first functional session equals main-8's, and
 the functional session changed the same 43 cells and 87 nets, so the flow
@@ -88,3 +93,59 @@ read ``rst_n``'s shift hold at FF at -0.7 ps on sign-off's parasitics of
 the detailed route and repaired it to +17.8 ps with two hold buffers. The
 second pass, on sign-off's parasitics of the first pass's routes, read
 the worst shift hold at FF at +17.8 ps and left it.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 584 s
+   PASS  electrical   13 of 13 items passed, 580 s
+   PASS  faults       5 of 5 items passed, 220 s
+   SIGNOFF PASS ifd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Before it, in the same ``make signoff``: the layout check, the views and
+their read-back at SS and FF, the clock report at SS, TT and FF (``clk``
+port registers +35.3 ps from the mean at SS, limit 44.4 ps; worst clock
+pin slew 48.2 ps at TT, limit 60 ps), both scan shift runs and the
+four-state simulation passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - main-8
+     - main-9
+   * - Setup, func, SS / TT / FF
+     - +6.8 / +151.8 / +213.0 ps
+     - +6.8 / +151.8 / +213.1 ps
+   * - Hold, func, SS / TT / FF
+     - +29.4 / +18.4 / +10.6 ps
+     - +29.4 / +18.4 / +10.8 ps
+   * - Hold, shift, SS / TT / FF
+     - +29.4 / +14.7 / -0.9 ps
+     - +29.4 / +18.4 / +10.7 ps
+   * - Data slew, worst
+     - 284.6 ps (SS), 190.7 ps (FF)
+     - 284.6 ps (SS), 190.7 ps (FF)
+   * - IR drop, VDD / VSS
+     - 2.32% / 1.53%
+     - 2.32% / 1.53%
+   * - Power, ``workload`` at TT
+     - 44.78 mW
+     - 44.78 mW
+   * - Coverage, lines / branches
+     - 99.5% / 97.5%
+     - 99.5% / 97.5%
+   * - Mutants, all / control
+     - 100% / 85%
+     - 100% / 85%
+   * - Cells, final
+     - 76,953
+     - 76,956
+
+The worst shift hold at FF is now an internal scan path
+(``u_spectrogram/spg_bin[3]`` to ``u_history/g_lane[1].code[1]`` SI);
+``rst_n``'s path, main-8's miss, is no longer the worst. The rebuilt
+check read N/A because main-9's commit listed no committed views; its
+abstract and timing models are those now committed under ``views/``.
