@@ -16,10 +16,11 @@ and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
 and their known limits in the release notes,
 [doc/release.rst](doc/release.rst).
 
-**The block is not signed off.** No `signoff run` has yet given SIGNOFF PASS.
-Run main-8 failed on one scan-shift hold path by 0.9 ps, and its fix has
-not yet run to sign-off. The open items are listed under
-[Open items](#open-items).
+**The block is signed off.** Run main-9, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 0d1ad52, gave SIGNOFF
+PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)). Release 1.0
+is not yet built: its run has to rebuild the committed views equal (see
+[Open items](#open-items)).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
@@ -30,47 +31,44 @@ south edge.
 
 ## Targets and results
 
-Figures are from run main-8: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 662df94, unattended
+Figures are from run main-9: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 0d1ad52, unattended
 from synthesis to `signoff run` (see
-[runs/signoff_main8.rst](runs/signoff_main8.rst)), unless the row names
+[runs/signoff_main9.rst](runs/signoff_main9.rst)), unless the row names
 another run. `runs/signoff.csv` was written by it. Timing through the
 SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-8, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-8 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +6.8 ps (func); +151.8 ps at TT, +213.0 ps at FF | met | main-8 |
-| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +29.4 ps at SS, +18.4 ps at TT, +10.6 ps at FF (func) | met | main-8 |
-| Hold in scan shift | 0 ps | +29.4 ps at SS, +14.7 ps at TT, -0.9 ps at FF (`rst_n` to `u_core_reset.u_sync.stage1`, 1 of 21,624 endpoints) | open | main-8 |
-| Port registers against the mean arrival | 44.4 ps | 35.3 ps at SS (`evt_tvalid`), 29.3 ps at TT, 26.7 ps at FF | met | main-8 |
-| Clock pin slew at TT | 60 ps | 48.2 ps, 0 of 10,249 pins over | met | main-8 |
-| Data slew | 320 ps | 284.6 ps at SS, 190.7 ps at FF | met | main-8 |
-| Routing rules | 0 markers | 0 | met | main-8 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-8 |
-| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-8 |
-| SLVT share | 25% | 0.4% (331 of 76,953 cells) | met | main-8 final stage |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-9, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-9 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +6.8 ps (func); +151.8 ps at TT, +213.1 ps at FF | met | main-9 |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +29.4 ps at SS, +18.4 ps at TT, +10.8 ps at FF (func) | met | main-9 |
+| Hold in scan shift | 0 ps | +29.4 ps at SS, +18.4 ps at TT, +10.7 ps at FF | met | main-9 |
+| Port registers against the mean arrival | 44.4 ps | 35.3 ps at SS (`evt_tvalid`), 29.3 ps at TT, 26.7 ps at FF | met | main-9 |
+| Clock pin slew at TT | 60 ps | 48.2 ps, 0 of 10,249 pins over | met | main-9 |
+| Data slew | 320 ps | 284.6 ps at SS, 190.7 ps at FF | met | main-9 |
+| Routing rules | 0 markers | 0 | met | main-9 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-9 |
+| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-9 |
+| SLVT share | 25% | 0.4% (331 of 76,956 cells) | met | main-9 final stage |
 | Fence density (register file and lane) | 70% | 62.3% after the ECO | met | main-8 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-8, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-8 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,953 final | met | synthesis sweep, main-8 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-8 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-8 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-8, `make fourstate` |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-9, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-9 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,956 final | met | synthesis sweep, main-9 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-9 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-9 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-9, `make fourstate` |
 
-The whole run gave SIGNOFF FAIL with 28 checks passed and the slack check
-failed on the one open row above. The clocks, which failed main-7, passed:
-the clock-tree stage gives a register on a trunk net its own leaf (commit
-e9f7700). The shift hold miss has two causes in the ECO: it repaired only
-the functional mode, and it read the SDC before sign-off's parasitics, so
-its input delays took another reference register than sign-off's and read
-this path 18 ps better. Commit 9fcff38 reads the parasitics first and adds
-a shift-mode hold session at FF. On main-8's routes (trial exp-8) that
-session read the path at -0.2 ps and repaired it to +17.8 ps with two hold
-buffers. It has not yet run to sign-off from a clean clone. The project's
-clock report, the views' read-back at SS and FF, both scan shift runs and
-the four-state simulation passed.
+The whole run gave SIGNOFF PASS with 29 checks passed (frozen, antenna,
+rebuilt, levels and record not applicable). It is the first clean-clone
+run with the ECO of commit 9fcff38, which reads sign-off's parasitics
+before the SDC and repairs scan-shift hold at FF in a session of its own;
+that session took main-8's one miss, `rst_n` into its synchronizer, from
+-0.7 ps to +17.8 ps. Every stage before the ECO repeated main-8's figures
+exactly. The project's clock report, the views' read-back at SS and FF,
+both scan shift runs and the four-state simulation passed. The fence
+density row and the picture are main-8's.
 
 ## RTL freeze
 
@@ -150,24 +148,10 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Not signed off.** Run main-8, a clean clone at 662df94, ran
-  unattended from synthesis to `signoff run` in 3 h 56 min at eight
-  threads and failed on one hold path in scan shift: `rst_n` into the first
-  stage of its synchronizer, -0.9 ps at FF. In the functional mode that
-  path has no hold check, because `rst_n` is asynchronous. The ECO
-  repaired only the functional mode, and read the SDC before sign-off's
-  parasitics, so its input delays took another reference register than
-  sign-off's. Commit 9fcff38 fixes both. On main-8's routes it repaired
-  the path to +17.8 ps at placement (trial exp-8, see
-  [runs/signoff_main8.rst](runs/signoff_main8.rst)). Run main-9, a clean
-  clone of 0d1ad52, is the clean-clone run that has to show it at
-  sign-off. As far as it has been recorded
-  ([runs/signoff_main9.rst](runs/signoff_main9.rst)) it repeats main-8
-  exactly up to the ECO, whose new shift session read the path at -0.7 ps
-  at FF on sign-off's parasitics and repaired it to +17.8 ps with two hold
-  buffers. On sign-off's parasitics of the first ECO pass's routes it read
-  setup +6.1 ps at SS, hold +10.3 ps at FF and shift hold +17.8 ps at FF;
-  it has not reached sign-off.
+- **Release 1.0.** The release run, a clean-clone `make signoff` at the
+  release commit and `signoff run --release`, has not run. It must build
+  the views committed from main-9 equal, so it runs at eight threads.
+  Main-9 took 7 h 34 min on its machine.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
