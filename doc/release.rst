@@ -20,10 +20,11 @@ name the commit, and this section will then name the record.
 Sign-off verdict
 ----------------
 
-No run has yet given SIGNOFF PASS. The last complete sign-off run,
-main-8, failed on one scan-shift hold path (``rst_n`` to
-``u_core_reset.u_sync.stage1``, -0.9 ps at FF), whose fix is in the ECO
-(README, Open items). The release verdict will be the release run's.
+Run main-9, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone of commit 0d1ad52, gave SIGNOFF PASS (see *Clean clone at one
+commit, with the shift-hold session in the ECO (main-9)*), and the
+committed views are its views. The release verdict will be the release
+run's, which must also build those views equal.
 
 Hand-off list
 -------------
