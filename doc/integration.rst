@@ -7,12 +7,11 @@ chains. This page gives what you need to place, connect, power and time an
 instance. Ports and registers are in :doc:`interface`, the outline and pin
 plan in :doc:`floorplan`.
 
-Figures marked main-8 come from run main-8, a sign-off run from a clean
-clone of commit 662df94, and its final database (see *Clean clone at one
-commit, the reset input in scan shift (main-8)*). That run is not signed
-off, because one scan-shift hold path (``rst_n`` to
-``u_core_reset.u_sync.stage1``) misses by 0.9 ps at FF. Every other check
-passed. Timing through the SRAMs rests on their typical-only views and is
+Figures marked main-9 come from run main-9, a sign-off run from a clean
+clone of commit 0d1ad52, and its final database (see *Clean clone at one
+commit, with the shift-hold session in the ECO (main-9)*). That run is
+signed off: SIGNOFF PASS, with setup and hold met in both modes at every
+corner. Timing through the SRAMs rests on their typical-only views and is
 an estimate.
 
 Placement
@@ -24,7 +23,7 @@ west edge. Leave the west edge free for those routes. The other two edges
 carry no pins.
 
 Signals use M1 to M7 only. The abstract blocks M1 to M7 from the origin to
-259.21 x 128.87 um (main-8), the extent of the block's own shapes, so a
+259.21 x 128.87 um (main-9), the extent of the block's own shapes, so a
 band of about 2.1 um along the east edge and 1.8 um along the north edge
 is open on every layer. Keep your routes out of that band, or give the
 block a halo. On M8 and M9 the abstract declares only the block's own
@@ -46,8 +45,8 @@ and from the north on the west edge. Every pin is 0.024 um wide and reaches
    * - Edge
      - Pins, in order
      - Layer
-     - Pitch (main-8)
-     - Span (main-8)
+     - Pitch (main-9)
+     - Span (main-9)
    * - South
      - ``bin_tdata[0]`` to ``bin_tdata[95]``, ``bin_tvalid``, ``bin_tlast``,
        ``evt_tdata[0]`` to ``evt_tdata[127]``, ``evt_tvalid``,
@@ -78,8 +77,8 @@ Clocks and resets
 
    * - Clock
      - What the chip must supply
-     - Insertion at SS, min / mean / max (main-8)
-     - Insertion at FF, min / mean / max (main-8)
+     - Insertion at SS, min / mean / max (main-9)
+     - Insertion at FF, min / mean / max (main-9)
    * - ``clk``
      - 1.125 GHz (888.889 ps) core clock, from the DFE's clock tree
      - 293.6 / 331.9 / 382.3 ps
@@ -90,12 +89,12 @@ Clocks and resets
      - 58.9 / 66.0 / 71.3 ps
 
 Insertion runs from the clock port to every register's clock pin, 10,046
-sinks on ``clk`` and 208 on ``pclk`` (main-8), with the constraints' BUFx4
+sinks on ``clk`` and 208 on ``pclk`` (main-9), with the constraints' BUFx4
 driver in front of the port (``make clock-report`` on the final database
 with sign-off's parasitics). The mean is the figure that the port budgets
 count from. The timing models carry the same trees without the driver as
 their clock-tree arcs, 267.9 to 374.6 ps at SS and 172.1 to 231.8 ps at FF
-on ``clk`` (main-8 views). The port budgets assume that the DFE's registers
+on ``clk`` (main-9 views). The port budgets assume that the DFE's registers
 are clocked at the block's mean arrival. If your tree reaches them earlier
 or later, the difference comes out of the budgets.
 
@@ -187,7 +186,7 @@ and their budget is nominal. ``rst_n`` and ``presetn`` are bounded to one
 check. ``scan_mode`` and ``scan_en`` must stay low in functional operation.
 
 The block's own slack on these budgets, timed from the final database with
-sign-off's parasitics, one corner a session (main-8, ``make readback``):
+sign-off's parasitics, one corner a session (main-9, ``make readback``):
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +200,13 @@ sign-off's parasitics, one corner a session (main-8, ``make readback``):
    * - Bin stream
      - +258.4 ps
      - +386.1 ps
-     - +78.5 ps
+     - +78.6 ps
      - +25.1 ps
    * - Event stream in
      - +25.1 ps
-     - +213.0 ps
+     - +213.1 ps
      - +67.4 ps
-     - +22.9 ps
+     - +23.0 ps
    * - Event stream out
      - +244.5 ps
      - +346.9 ps
@@ -227,15 +226,15 @@ sign-off's parasitics, one corner a session (main-8, ``make readback``):
      - +512.0 ps
      - +636.7 ps
      - +56.8 ps
-     - +18.9 ps
+     - +19.0 ps
    * - Scan out
      - +515.0 ps
      - +633.5 ps
      - +109.1 ps
-     - +53.8 ps
+     - +53.7 ps
 
 ``evt_tready`` is the tight one. Its buffer tree leaves +25.1 ps of setup
-at SS (main-8), the least of any group. Do not spend more than its 400 ps
+at SS (main-9), the least of any group. Do not spend more than its 400 ps
 outside the block.
 
 Hold margin for flat timing
@@ -246,13 +245,14 @@ with its neighbours than when the block is timed alone. The block therefore
 targets at least +6 ps of hold at SS and FF at sign-off. The flow repairs
 hold with 15 ps beyond the 8 ps uncertainty at the clock-tree and
 global-route stages and 11 ps in the ECO, on sign-off's parasitics, so
-that the reroutes keep the 6 ps. Run main-8 left +29.4 ps at SS and
-+10.6 ps at FF in the functional mode. In scan shift it left -0.9 ps at FF
-on one path, from ``rst_n`` to ``u_core_reset.u_sync.stage1``, which is
-timed for hold only in shift. The cause and the fix are given in *Clean
-clone at one commit, the reset input in scan shift (main-8)*. Setup stays
-positive, with +6.8 ps at SS (main-8). Time the block flat at FF before you
-freeze a chip around it.
+that the reroutes keep the 6 ps. Run main-9 left +29.4 ps at SS and
++10.8 ps at FF in the functional mode, and +29.4 ps at SS and +10.7 ps at
+FF in scan shift, the least of it on an internal scan path. The path from
+``rst_n`` into ``u_core_reset.u_sync.stage1`` is timed for hold only in
+shift, and the ECO's shift session repairs it on sign-off's parasitics
+(see *Clean clone at one commit, with the shift-hold session in the ECO
+(main-9)*). Setup stays positive, with +6.8 ps at SS (main-9).
+Time the block flat at FF before you freeze a chip around it.
 
 Power
 -----
@@ -280,13 +280,13 @@ straps, 10 points on VDD and 15 on VSS, which stand for the bumps at a
      - Run
    * - Block power, ``workload`` test at TT
      - 44.8 mW (estimate)
-     - main-8
+     - main-9
    * - Static drop on VDD
      - 2.32% (16.3 mV), estimate
-     - main-8
+     - main-9
    * - Static drop on VSS
      - 1.53%, estimate
-     - main-8
+     - main-9
    * - SRAM power in the analysis
      - 4 mW for HIST (256x256), 2.5 mW each for SPG and CYC0 (256x128),
        2 mW each for MAT0 and MAT1 (64x256), 13 mW in all
@@ -301,7 +301,7 @@ Scan
 ----
 
 Every flop is a mux-scan flop, and the 10,248 flops form eight chains of
-1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-8). Chain 6
+1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-9). Chain 6
 starts with the 207 ``pclk`` flops and crosses to its 1,074 ``clk`` flops
 through ``scan_lockup_latch``, a latch on ``pclk`` that is transparent while
 ``pclk`` is low. Every scan cell inverts, so ``scan_out`` is inverted
@@ -314,11 +314,11 @@ In shift, ``scan_mode`` and ``scan_en`` are high and the tester drives
 5 ns of input and output delay around the mean ``clk`` arrival. The latch
 lets the two clock ports arrive up to half a shift period apart, and
 ``make scan-shift`` flushed all eight chains both with the clocks together
-and with ``clk`` 3 ns behind ``pclk`` (main-8). Hold in shift was +29.4 ps
-at SS, +14.7 ps at TT and -0.9 ps at FF (main-8). The minimum input delay
+and with ``clk`` 3 ns behind ``pclk`` (main-9). Hold in shift was +29.4 ps
+at SS, +18.4 ps at TT and +10.7 ps at FF (main-9). The minimum input delay
 in shift is zero, so ``rst_n`` has a hold check into the first stage of its
-synchronizer, and that path is the miss at FF (see Hold margin for flat
-timing).
+synchronizer; the ECO repairs that path in its shift session (see Hold
+margin for flat timing).
 
 Views
 -----
@@ -359,6 +359,9 @@ loaded, and one for each mode's SDC.
 
 The abstract and both timing models carry no date and come out the same
 from the same database, so they can be compared with committed copies.
+The repository carries main-9's ``ifd.lef``, ``ifd_slow.lib`` and
+``ifd_fast.lib`` under ``views/`` (``make views-commit``), and every full
+sign-off run checks that its build writes them equal.
 
 The timing models have no on-chip variation inside them.
 ``write_timing_model`` writes the same model with and without the 5% and
@@ -387,7 +390,7 @@ The read-back fails when a port group misses its budget on the views, when
 the SDC gives a port another budget, when a pin is on another edge or out
 of the pin file's order, or when a port lacks its setup, hold or
 clock-to-output arc. The table gives the slack on the views and its
-difference from the block's own slack (views minus block), on the main-8
+difference from the block's own slack (views minus block), on the main-9
 database and its views.
 
 .. list-table::
@@ -401,19 +404,19 @@ database and its views.
      - Hold at FF
    * - Bin stream
      - +283.8 (+25.4)
-     - +398.9 (+12.8)
+     - +398.9 (+12.7)
      - +101.4 (+22.8)
-     - +39.4 (+14.4)
+     - +39.5 (+14.3)
    * - Event stream in
      - +59.2 (+34.1)
-     - +230.7 (+17.7)
+     - +230.7 (+17.6)
      - +89.2 (+21.8)
      - +36.7 (+13.8)
    * - Event stream out
      - +237.4 (-7.1)
-     - +344.5 (-2.5)
+     - +344.5 (-2.4)
      - +99.7 (+30.4)
-     - +45.6 (+14.9)
+     - +45.6 (+15.0)
    * - APB in
      - +2329.2 (+8.7)
      - +2401.6 (+4.6)
@@ -428,12 +431,12 @@ database and its views.
      - +538.0 (+26.0)
      - +650.3 (+13.6)
      - +75.2 (+18.4)
-     - +26.8 (+7.9)
+     - +26.8 (+7.8)
    * - Scan out
      - +507.8 (-7.3)
      - +631.1 (-2.4)
      - +137.8 (+28.6)
-     - +68.0 (+14.2)
+     - +68.0 (+14.3)
 
 All figures are in ps. Every group met its budget at both corners, all 229
 south and 103 west pins stood in order on their edges, and no arc was
@@ -442,4 +445,4 @@ hold slack than the block has, the size of the missing 5% derate on a
 330 ps clock tree at SS. Subtract the difference from the views' slack, or
 time flat, wherever a group comes near its budget. ``evt_tready`` at SS is
 such a case: the views give +59.2 ps where the block has +25.1 ps
-(main-8).
+(main-9).
