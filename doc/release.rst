@@ -95,7 +95,7 @@ and what wasn't.
   holds empty SRAM cells, because the macros have no layout.
 - **Timing models.** ``write_timing_model`` leaves the 5% and 10% derates
   out of the models, so the views read more slack than the block has: up
-  to 34 ps of setup and 30 ps of hold at SS on main-8's views (section
+  to 34 ps of setup and 30 ps of hold at SS on main-9's views (section
   Read-back of the integration notes). Time the block flat wherever a
   port group comes near its budget.
 - **Parasitics.** ASAP7 has one set of extraction rules, so the SS and FF

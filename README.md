@@ -175,8 +175,10 @@ folder outside the checkout if you want the results to survive it.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC for both
   modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
   a session, from sign-off's SPEF; `make readback` reads them back on a
-  wrapper. Main-8's views read back with every group within its budget at
-  SS and FF. The abstract and both timing models in `views/` are run
+  wrapper. Main-9's views read back with every group within its budget at
+  SS and FF (views minus block: setup -9.5 to +34.1 ps and hold +12.2 to
+  +30.4 ps at SS, setup -3.6 to +17.6 ps and hold +6.0 to +15.0 ps at FF).
+  The abstract and both timing models in `views/` are run
   main-9's, copied by `make views-commit` from its build after its `make
   views` and read-back had passed at SS and FF, before its `signoff run`
   ended. Sign-off's `[[rebuilt]]` entries compare them with the views
