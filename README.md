@@ -24,7 +24,7 @@ is not yet built: its run has to rebuild the committed views equal (see
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-8, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
+The picture is the routed block of run main-9, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
@@ -52,7 +52,7 @@ SRAMs rests on their typical-only views and is an estimate.
 | DRC and LVS (kit deck and pin trace) | clean | clean | met | main-9 |
 | Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-9 |
 | SLVT share | 25% | 0.4% (331 of 76,956 cells) | met | main-9 final stage |
-| Fence density (register file and lane) | 70% | 62.3% after the ECO | met | main-8 ECO stage |
+| Fence density (register file and lane) | 70% | 62.3% after the ECO (10,487 members) | met | main-9 ECO stage |
 | Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-9, `make scan-shift` |
 | Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-9 |
 | Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,956 final | met | synthesis sweep, main-9 |
@@ -67,8 +67,7 @@ before the SDC and repairs scan-shift hold at FF in a session of its own;
 that session took main-8's one miss, `rst_n` into its synchronizer, from
 -0.7 ps to +17.8 ps. Every stage before the ECO repeated main-8's figures
 exactly. The project's clock report, the views' read-back at SS and FF,
-both scan shift runs and the four-state simulation passed. The fence
-density row and the picture are main-8's.
+both scan shift runs and the four-state simulation passed.
 
 ## RTL freeze
 
