@@ -12,10 +12,11 @@ Commit and run
 --------------
 
 Release 1.0 is not yet built. The release is one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of the release
-commit, beside the locked limits, followed by ``signoff run
-signoff/ifd.toml --release`` on its build. Its record in ``runs/`` will
-name the commit, and this section will then name the record.
+THREADS=8 SIGNOFF_FLAGS="--record --release"`` from a clean clone of the
+release commit, beside the locked limits. Run rel-1 of commit 02a526c
+started so, and had not ended when these notes were last written. Its
+record in ``runs/`` will name the commit, and this section will then name
+the record.
 
 Sign-off verdict
 ----------------
@@ -23,8 +24,20 @@ Sign-off verdict
 Run main-9, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
 clone of commit 0d1ad52, gave SIGNOFF PASS (see *Clean clone at one
 commit, with the shift-hold session in the ECO (main-9)*), and the
-committed views are its views. The release verdict will be the release
-run's, which must also build those views equal.
+committed views are its views.
+
+At the release bars the same database fails one item. ``signoff run
+--release`` on main-9's build (run relcheck, see *Release bars on the
+signed-off database (relcheck, rtl-plain)*) passed 30 checks, among them
+``rebuilt`` (the committed views equal main-9's) and every planted fault,
+and failed ``rtl:random``: against a second, optimised reading of the RTL
+that only a release makes, 13 output differences in the random runs, the
+five that it names on ``evt_tdata[5]`` to ``evt_tdata[9]`` in cycle 0,
+while the same run proves all 164 outputs equal. Without ``--release`` the
+check gives 0 differences on the same netlist. The item is listed in
+``signoff/pending`` with a ``tool:`` reason, and with it open the release
+verdict cannot be SIGNOFF PASS. **Release 1.0 is therefore not signed off
+at the release bars.**
 
 Hand-off list
 -------------
@@ -88,6 +101,9 @@ Known limits
 
 Each limit is also listed in the README's Open items, with what was run
 and what wasn't.
+
+- **Release bars.** ``rtl:random`` fails only at ``--release`` (see Sign-off
+  verdict); the eight unnamed differences of run relcheck were not seen.
 
 - **SRAM views.** The fakeram views are typical only and are derated by
   10% at SS and FF. Every timing figure through an SRAM, the SRAM power

@@ -244,6 +244,26 @@ records named in the last column give the cause and the fix.
      - 0
      - 76,956
      - :doc:`signoff_main9`
+   * - relcheck
+     - 02a526c
+     - ``signoff run --release`` on main-9's build: SIGNOFF FAIL, ``rtl:random`` only
+     - +6.8 (sign-off)
+     - 0
+     - +10.8 (sign-off, FF, func); +10.7 (shift, FF)
+     - 0
+     - 0
+     - 76,956
+     - :doc:`release_trial`
+   * - rtl-plain
+     - 02a526c
+     - ``signoff run --only rtl`` on main-9's build: 0 differences
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_trial`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

@@ -18,9 +18,14 @@ and their known limits in the release notes,
 
 **The block is signed off.** Run main-9, `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a clean clone of commit 0d1ad52, gave SIGNOFF
-PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)). Release 1.0
-is not yet built: its run has to rebuild the committed views equal (see
-[Open items](#open-items)).
+PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)). **Release
+1.0 is not signed off at the release bars.** On main-9's own build,
+`signoff run --release` (run relcheck) failed one item, `rtl:random`, which
+passes without `--release` on the same netlist; it is listed in
+`signoff/pending` as a `tool:` row (see
+[runs/release_trial.rst](runs/release_trial.rst) and
+[Open items](#open-items)). The release run from a clean clone has not
+finished.
 
 ![Routed layout](doc/images/ifd_routed.png)
 
@@ -59,6 +64,7 @@ SRAMs rests on their typical-only views and is an estimate.
 | Line and branch coverage | 90% | 99.5% and 97.5% | met | main-9 |
 | Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-9 |
 | Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-9, `make fourstate` |
+| Release bars (`signoff run --release`) | nothing open | FAIL on `rtl:random` alone (13 differences, the five named in cycle 0, against the release's optimised RTL reading; 0 without `--release`); 30 checks passed, rebuilt 3 of 3 | pending, tool: see `signoff/pending` | relcheck on main-9's build, commit 02a526c |
 
 The whole run gave SIGNOFF PASS with 29 checks passed (frozen, antenna,
 rebuilt, levels and record not applicable). It is the first clean-clone
@@ -147,10 +153,24 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Release 1.0.** The release run, a clean-clone `make signoff` at the
-  release commit and `signoff run --release`, has not run. It must build
-  the views committed from main-9 equal, so it runs at eight threads.
-  Main-9 took 7 h 34 min on its machine.
+- **Release 1.0.** `signoff run signoff/ifd.toml --release` on main-9's
+  build (run relcheck, commit 02a526c) failed `rtl:random` alone: with
+  `--release` the check compares the netlist with a second, optimised
+  reading of the RTL and reports 13 differences, the five it names on
+  `evt_tdata[5]` to `evt_tdata[9]` in cycle 0, while the same run proves
+  all 164 outputs equal. The same check without `--release` on the same
+  netlist gives 0 differences (run rtl-plain). The difference is read as
+  start state of registers that the optimised reading merged or dropped,
+  which the check says it does not judge; the eight unnamed differences
+  were not seen. The row in `signoff/pending` starts with `tool:`, the
+  plain `rtl` check stands in, and no own check replaces it. While the row
+  stands a release fails (an open item fails at `--release`). The release
+  run proper, a clean-clone `make signoff THREADS=8
+  SIGNOFF_FLAGS="--record --release"` of commit 02a526c (run rel-1,
+  started 10:13), was still routing its ECO when this was written; main-9
+  took 7 h 34 min on this machine. Every other check passed at the release
+  bars, `rebuilt` (the committed views equal main-9's) and the two
+  release-only planted faults included.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
