@@ -81,3 +81,20 @@ without ``--release`` (0 differences, every output proved) stands in for
 it, and no check of the project's own was written for it. A release with a
 pending row still fails (``--release``: an open item fails), so release
 1.0 is not signed off at the release bars while the row stands.
+
+Release run rel-1 (not finished)
+--------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="--record --release"`` from a clean
+clone of 02a526c, started at 10:13, beside run relcheck until 11:24. Its
+synthesis, floorplan and placement databases are byte-equal to main-9's;
+its clock-tree database is not. The stages' reports differ first at the
+global route (TNS -3,026.5 ps against -3,019.4 ps, WNS -36.8 ps in both);
+the detailed route ended with 0 violations at 12:54, and the ECO's first
+functional session changed 44 cells and 89 nets against main-9's 43 and
+87 (setup +5.8 ps against +6.0 ps on sign-off's parasitics), and its shift
+session took ``rst_n`` from -0.7 ps to +17.8 ps as in main-9. The first
+ECO route stopped on DRT-1231 at the same pin after 2,875 s and its retry
+routed. The run had not ended when this record was written, so it gives
+no sign-off figure, and with a database that differs from main-9's it is
+not expected to build the committed views equal.

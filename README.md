@@ -171,6 +171,18 @@ folder outside the checkout if you want the results to survive it.
   took 7 h 34 min on this machine. Every other check passed at the release
   bars, `rebuilt` (the committed views equal main-9's) and the two
   release-only planted faults included.
+- **Flow repeatability.** Run rel-1 did not repeat main-9. Synthesis,
+  floorplan and placement databases are byte-equal, but the clock-tree
+  stage's database differs (HPWL after its last detailed placement
+  332,844.2 um against 332,844.5 um; its steps report is equal to 0.1 ps).
+  The global route's TNS then read -3,026.5 ps against -3,019.4 ps, the
+  detailed route again 0 violations, and the ECO's functional session
+  changed 44 cells and 89 nets against 43 and 87. The cause was not found.
+  Run relcheck (`signoff run` at four threads) ran beside rel-1 during its
+  placement and clock-tree stages, while main-8 and main-9 each ran alone
+  and repeated each other's figures. Unless the flow repeats, a release run
+  does not build the committed views equal, so the release run should run
+  alone and the cause needs finding.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
