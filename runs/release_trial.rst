@@ -98,3 +98,12 @@ ECO route stopped on DRT-1231 at the same pin after 2,875 s and its retry
 routed. The run had not ended when this record was written, so it gives
 no sign-off figure, and with a database that differs from main-9's it is
 not expected to build the committed views equal.
+
+A dump of every instance of both clock-tree databases (name, master,
+location, orientation; ``openroad`` at one thread on each ``4_1_cts.odb``)
+differs in two lines: ``u_classifier/hold12777`` is R180 in main-9 and MX
+in rel-1, and ``u_classifier/hold5180`` MY and R0, at the same locations.
+So the divergence is the mirroring step of the stage's detailed placement
+(``optimize_mirroring``), which reported 27,609 and 27,607 mirrored
+instances. At placement its count also differed (20,592 and 20,593) while
+the databases stayed equal.

@@ -177,12 +177,20 @@ folder outside the checkout if you want the results to survive it.
   332,844.2 um against 332,844.5 um; its steps report is equal to 0.1 ps).
   The global route's TNS then read -3,026.5 ps against -3,019.4 ps, the
   detailed route again 0 violations, and the ECO's functional session
-  changed 44 cells and 89 nets against 43 and 87. The cause was not found.
-  Run relcheck (`signoff run` at four threads) ran beside rel-1 during its
-  placement and clock-tree stages, while main-8 and main-9 each ran alone
-  and repeated each other's figures. Unless the flow repeats, a release run
-  does not build the committed views equal, so the release run should run
-  alone and the cause needs finding.
+  changed 44 cells and 89 nets against 43 and 87. An instance-by-instance
+  dump of both clock-tree databases (name, master, location, orientation)
+  differs in two hold buffers only, `u_classifier/hold12777` (R180 against
+  MX) and `u_classifier/hold5180` (MY against R0), at equal locations: the
+  two runs' `optimize_mirroring` (in `flow/scripts/stage_common.tcl`)
+  decided them differently. Its count of mirrored instances already
+  differed by one at placement, whose databases are still equal.
+  OpenROAD's pull request "dpl: make optimize_mirroring deterministic"
+  reports the same class of fault upstream. Run relcheck ran beside
+  rel-1, whereas main-8 and main-9 each ran alone; whether load matters
+  was not tested. Unless the flow repeats, a release run does not build
+  the committed views equal: the mirroring step has to become repeatable
+  (or leave the flow) before the release run, and the views are then
+  committed again from the run that the release repeats.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
