@@ -24,8 +24,10 @@ PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)). **Release
 passes without `--release` on the same netlist; it is listed in
 `signoff/pending` as a `tool:` row (see
 [runs/release_trial.rst](runs/release_trial.rst) and
-[Open items](#open-items)). The release run from a clean clone has not
-finished.
+[Open items](#open-items)). The release run from a clean clone (rel-1)
+has not finished, and it left main-9's database at the clock-tree stage,
+where the mirroring step turned two hold buffers differently (see Flow
+repeatability under Open items).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
