@@ -107,3 +107,12 @@ So the divergence is the mirroring step of the stage's detailed placement
 (``optimize_mirroring``), which reported 27,609 and 27,607 mirrored
 instances. At placement its count also differed (20,592 and 20,593) while
 the databases stayed equal.
+
+The connections of every instance are equal in the two databases too. Run
+alone on one database read fresh, ``optimize_mirroring`` repeated itself:
+three sessions at two threads on main-9's ``3_place.odb`` mirrored 3,164
+instances each with equal results, and two sessions at eight threads on its
+``4_1_cts.odb`` mirrored 3,455 each with equal results. So the step decides
+the same on the same database in a fresh session, and the two decisions
+that differ came with the state of the clock-tree stage's own session. What
+in that state differs was not found.

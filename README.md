@@ -186,8 +186,11 @@ folder outside the checkout if you want the results to survive it.
   two runs' `optimize_mirroring` (in `flow/scripts/stage_common.tcl`)
   decided them differently. Its count of mirrored instances already
   differed by one at placement, whose databases are still equal.
-  OpenROAD's pull request "dpl: make optimize_mirroring deterministic"
-  reports the same class of fault upstream. Run relcheck ran beside
+  Alone on one database read fresh, the step repeated itself in five
+  sessions, so the difference comes with the state of the stage's session;
+  what differs in it was not found. OpenROAD's pull request "dpl: make
+  optimize_mirroring deterministic" reports the same class of fault
+  upstream. Run relcheck ran beside
   rel-1, whereas main-8 and main-9 each ran alone; whether load matters
   was not tested. Unless the flow repeats, a release run does not build
   the committed views equal: the mirroring step has to become repeatable
