@@ -50,11 +50,16 @@ proc set_strip {kind} {
   }
 }
 
+# Legalize after a placement change
+# optimize_mirroring is left out: in two runs of one commit at eight
+# threads it turned two hold buffers of the clock-tree stage differently
+# (R180 against MX, MY against R0) from byte-equal placement databases,
+# and the runs then parted at every later stage. Without it the flows'
+# databases can repeat, at about 2% more wire length at the step.
 proc legalize {} {
   step_report [join_lane_fence]
   set_strip soft
   detailed_placement
-  optimize_mirroring
   set_strip partial
 }
 
