@@ -264,11 +264,21 @@ records named in the last column give the cause and the fix.
      - n/a
      - n/a
      - :doc:`release_trial`
+   * - main-10b
+     - 3477125
+     - ``make grt`` from a clean clone beside main-10: every database through global route equal to main-10's
+     - -10.6
+     - -243.9
+     - +13.5
+     - 0
+     - n/a
+     - 76,841
+     - :doc:`release_trial`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds
-it. Each main run is built by the Makefile's stages with ``THREADS=8`` at its
-commit. The placement figures come from the stage's own estimate with
+it. Each main run is built by the Makefile's stages at its commit, with
+``THREADS=8`` up to main-9 and ``THREADS=14`` from main-10. The placement figures come from the stage's own estimate with
 ideal clocks, and the sign-off figures from ``signoff run`` on the final
 database with extracted wires.
 

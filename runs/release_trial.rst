@@ -116,3 +116,47 @@ instances each with equal results, and two sessions at eight threads on its
 the same on the same database in a fresh session, and the two decisions
 that differ came with the state of the clock-tree stage's own session. What
 in that state differs was not found.
+
+Mirroring taken out of the flow (runs main-10 and main-10b)
+-----------------------------------------------------------
+
+Commit 3477125 takes ``optimize_mirroring`` out of ``legalize`` in
+``flow/scripts/stage_common.tcl``, so every detailed placement of the flow
+is the legalizer alone. Two clean clones of that commit were then built
+side by side from empty build folders, both at ``THREADS=14``: run
+main-10, ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from 16:01,
+and run main-10b, ``make grt THREADS=14`` from 16:02, with run relcheck2
+(below) on three more cores, so that the machine was loaded beyond its 15
+cores for most of the hour. ``cmp`` of the two runs' databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - main-10 against main-10b
+   * - ``1_synth.v``, ``1_synth.odb``
+     - equal (the netlist is also equal to main-9's)
+   * - ``2_floorplan.odb``, ``2_floorplan.def``
+     - equal (also equal to main-9's)
+   * - ``3_place.odb``
+     - equal
+   * - ``4_1_cts.odb`` (clock trees)
+     - equal
+   * - ``4_cts.odb`` (after the shift-hold step)
+     - equal
+   * - ``5_1_grt.odb``, ``5_1_grt.guide``
+     - equal
+
+So without the mirroring step the flow repeats through global routing at
+a fixed thread count, also under load, where rel-1 had parted from main-9
+at the clock trees. The later stages (detailed route, ECO, final) were
+built only once, in main-10; whether they repeat is shown only by a second
+full run, whose ``[[rebuilt]]`` items compare its views with main-10's once
+those are committed.
+
+Without mirroring the placement's legalizer changed the wire length by 0%
+(308,961.0 to 308,961.2 um, against -1.7% with mirroring in main-9), and
+the stages' own figures moved little: placement ended at +2.4 ps of setup
+(main-9: +0.3 ps), and the global route's repair at -10.6 ps WNS and
+-243.9 ps TNS (main-9: -8.6 ps and -23.5 ps), with 76,841 cells (main-9:
+76,911). The ECO repairs what the global route leaves, as in main-9.

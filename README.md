@@ -173,29 +173,22 @@ folder outside the checkout if you want the results to survive it.
   took 7 h 34 min on this machine. Every other check passed at the release
   bars, `rebuilt` (the committed views equal main-9's) and the two
   release-only planted faults included.
-- **Flow repeatability.** Run rel-1 did not repeat main-9. Synthesis,
-  floorplan and placement databases are byte-equal, but the clock-tree
-  stage's database differs (HPWL after its last detailed placement
-  332,844.2 um against 332,844.5 um; its steps report is equal to 0.1 ps).
-  The global route's TNS then read -3,026.5 ps against -3,019.4 ps, the
-  detailed route again 0 violations, and the ECO's functional session
-  changed 44 cells and 89 nets against 43 and 87. An instance-by-instance
-  dump of both clock-tree databases (name, master, location, orientation)
-  differs in two hold buffers only, `u_classifier/hold12777` (R180 against
-  MX) and `u_classifier/hold5180` (MY against R0), at equal locations: the
-  two runs' `optimize_mirroring` (in `flow/scripts/stage_common.tcl`)
-  decided them differently. Its count of mirrored instances already
-  differed by one at placement, whose databases are still equal.
-  Alone on one database read fresh, the step repeated itself in five
-  sessions, so the difference comes with the state of the stage's session;
-  what differs in it was not found. OpenROAD's pull request "dpl: make
-  optimize_mirroring deterministic" reports the same class of fault
-  upstream. Run relcheck ran beside
-  rel-1, whereas main-8 and main-9 each ran alone; whether load matters
-  was not tested. Unless the flow repeats, a release run does not build
-  the committed views equal: the mirroring step has to become repeatable
-  (or leave the flow) before the release run, and the views are then
-  committed again from the run that the release repeats.
+- **Flow repeatability.** Run rel-1 did not repeat main-9: their
+  synthesis, floorplan and placement databases are byte-equal, but at the
+  clock-tree stage `optimize_mirroring` turned two hold buffers,
+  `u_classifier/hold12777` and `u_classifier/hold5180`, differently at
+  equal locations, and the runs then parted at every later stage (ECO func
+  44 cells and 89 nets against 43 and 87). Commit 3477125 takes the
+  mirroring step out of the flow. Two clean clones of it built side by
+  side at `THREADS=14` on a loaded machine, runs main-10 and main-10b, have
+  byte-equal databases from synthesis through global route (clock trees
+  and shift-hold step included; see
+  [runs/release_trial.rst](runs/release_trial.rst)). Detailed route, ECO
+  and the final stage were built once only (main-10), so their repeat
+  rests on the next full run, whose `[[rebuilt]]` items compare its views
+  with the committed ones. Main-9's views in `views/` come from the flow
+  with mirroring, so they are replaced by those of a run of 3477125 or
+  later.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
