@@ -264,6 +264,16 @@ records named in the last column give the cause and the fix.
      - n/a
      - n/a
      - :doc:`release_trial`
+   * - relcheck2
+     - 3477125
+     - ``signoff run --release`` on main-9's build again: SIGNOFF FAIL, ``rtl:random`` only (the same 13 differences)
+     - +6.8 (sign-off)
+     - 0
+     - +10.8 (sign-off, FF, func); +10.7 (shift, FF)
+     - 0
+     - 0
+     - 76,956
+     - :doc:`release_trial`
    * - main-10b
      - 3477125
      - ``make grt`` from a clean clone beside main-10: every database through global route equal to main-10's

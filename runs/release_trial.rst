@@ -117,6 +117,27 @@ the same on the same database in a fresh session, and the two decisions
 that differ came with the state of the clock-tree stage's own session. What
 in that state differs was not found.
 
+Run relcheck2: the ``tool:`` row tried again
+--------------------------------------------
+
+``signoff run signoff/ifd.toml --release -j 3`` with its own ``--out``, on
+main-9's build again, from a clone of commit 3477125 (which has the
+``signoff/pending`` row; signoff 1.6d, as in relcheck), 16:02 to 17:37,
+beside runs main-10 and main-10b:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   FAIL  rtl          6 of 7 items passed, 4090 s
+           fail random: 13 differences from the RTL in 64 random runs of 20000 cycles: evt_tdata[5] in cycle 0, evt_tdata[6] in cycle 0, evt_tdata[7] in cycle 0, evt_tdata[8] in cycle 0, evt_tdata[9] in cycle 0 and 8 more [open: tool: ...]
+           note: not a full proof: 272 of 31431 compare points rest on 20000 random cycles
+   PASS  faults       7 of 7 items passed, 1116 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL ifd (not signed off): 30 passed; failed: rtl; not applicable: frozen, antenna, levels
+
+The same 13 differences as in relcheck, now reported under the open row.
+The row stays, and the release bars still fail on it alone.
+
 Mirroring taken out of the flow (runs main-10 and main-10b)
 -----------------------------------------------------------
 

@@ -66,7 +66,7 @@ SRAMs rests on their typical-only views and is an estimate.
 | Line and branch coverage | 90% | 99.5% and 97.5% | met | main-9 |
 | Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-9 |
 | Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-9, `make fourstate` |
-| Release bars (`signoff run --release`) | nothing open | FAIL on `rtl:random` alone (13 differences, the five named in cycle 0, against the release's optimised RTL reading; 0 without `--release`); 30 checks passed, rebuilt 3 of 3 | pending, tool: see `signoff/pending` | relcheck on main-9's build, commit 02a526c |
+| Release bars (`signoff run --release`) | nothing open | FAIL on `rtl:random` alone (13 differences, the five named in cycle 0, against the release's optimised RTL reading; 0 without `--release`); 30 checks passed, rebuilt 3 of 3 | pending, tool: see `signoff/pending` | relcheck on main-9's build, commit 02a526c; the same again in relcheck2 (commit 3477125) |
 
 The whole run gave SIGNOFF PASS with 29 checks passed (frozen, antenna,
 rebuilt, levels and record not applicable). It is the first clean-clone
