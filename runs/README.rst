@@ -274,6 +274,16 @@ records named in the last column give the cause and the fix.
      - 0
      - 76,956
      - :doc:`release_trial`
+   * - main-10
+     - 3477125
+     - ``make signoff`` from a clean clone at 14 threads: ECO pass 2 functional session (run not ended when recorded)
+     - +5.7 (sign-off SPEF of ECO pass 1)
+     - 0
+     - +11.1 (FF, func); +16.8 (shift, FF)
+     - 0
+     - 0 (ECO pass 1)
+     - n/a
+     - :doc:`signoff_main10`
    * - main-10b
      - 3477125
      - ``make grt`` from a clean clone beside main-10: every database through global route equal to main-10's

@@ -16,18 +16,22 @@ and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
 and their known limits in the release notes,
 [doc/release.rst](doc/release.rst).
 
-**The block is signed off.** Run main-9, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 0d1ad52, gave SIGNOFF
-PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)). **Release
-1.0 is not signed off at the release bars.** On main-9's own build,
-`signoff run --release` (run relcheck) failed one item, `rtl:random`, which
-passes without `--release` on the same netlist; it is listed in
-`signoff/pending` as a `tool:` row (see
-[runs/release_trial.rst](runs/release_trial.rst) and
-[Open items](#open-items)). The release run from a clean clone (rel-1)
-has not finished, and it left main-9's database at the clock-tree stage,
-where the mirroring step turned two hold buffers differently (see Flow
-repeatability under Open items).
+**The block is signed off at commit 0d1ad52.** Run main-9, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit, gave
+SIGNOFF PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)), and
+its views are the ones in `views/`. Commit 3477125 then took the mirroring
+step out of the flow, because it made two runs of one commit part at the
+clock-tree stage (see Flow repeatability under [Open items](#open-items)).
+Two clean clones of 3477125 repeat each other through global route, and
+the full run of it, main-10 at fourteen threads, had reached the ECO's
+second pass with setup +5.7 ps and hold +11.1 ps on sign-off's parasitics
+when this was written (see [runs/signoff_main10.rst](runs/signoff_main10.rst));
+it gives no sign-off figure yet, so the flow at the current commit is not
+yet signed off by a run of its own. **Release 1.0 is not signed off at the
+release bars.** On main-9's own build, `signoff run --release` (runs
+relcheck and relcheck2) failed one item, `rtl:random`, which passes
+without `--release` on the same netlist; it is listed in `signoff/pending`
+as a `tool:` row (see [runs/release_trial.rst](runs/release_trial.rst)).
 
 ![Routed layout](doc/images/ifd_routed.png)
 
@@ -156,23 +160,23 @@ folder outside the checkout if you want the results to survive it.
 ## Open items
 
 - **Release 1.0.** `signoff run signoff/ifd.toml --release` on main-9's
-  build (run relcheck, commit 02a526c) failed `rtl:random` alone: with
-  `--release` the check compares the netlist with a second, optimised
-  reading of the RTL and reports 13 differences, the five it names on
-  `evt_tdata[5]` to `evt_tdata[9]` in cycle 0, while the same run proves
-  all 164 outputs equal. The same check without `--release` on the same
-  netlist gives 0 differences (run rtl-plain). The difference is read as
-  start state of registers that the optimised reading merged or dropped,
-  which the check says it does not judge; the eight unnamed differences
-  were not seen. The row in `signoff/pending` starts with `tool:`, the
-  plain `rtl` check stands in, and no own check replaces it. While the row
-  stands a release fails (an open item fails at `--release`). The release
-  run proper, a clean-clone `make signoff THREADS=8
-  SIGNOFF_FLAGS="--record --release"` of commit 02a526c (run rel-1,
-  started 10:13), was still routing its ECO when this was written; main-9
-  took 7 h 34 min on this machine. Every other check passed at the release
-  bars, `rebuilt` (the committed views equal main-9's) and the two
-  release-only planted faults included.
+  build (run relcheck, commit 02a526c, and again as relcheck2 from commit
+  3477125, both signoff 1.6d) failed `rtl:random` alone: with `--release`
+  the check compares the netlist with a second, optimised reading of the
+  RTL and reports 13 differences, the five it names on `evt_tdata[5]` to
+  `evt_tdata[9]` in cycle 0, while the same run proves all 164 outputs
+  equal. The same check without `--release` on the same netlist gives 0
+  differences (run rtl-plain). The difference is read as start state of
+  registers that the optimised reading merged or dropped, which the check
+  says it does not judge; the eight unnamed differences were not seen. The
+  row in `signoff/pending` starts with `tool:`, the plain `rtl` check
+  stands in, and no own check replaces it. While the row stands a release
+  fails (an open item fails at `--release`). Run rel-1, the first
+  clean-clone release run (commit 02a526c), parted from main-9 at the
+  clock-tree stage and was stopped unfinished. The release run still to
+  be made is a clean clone of the commit that holds main-10's views (or a
+  later run's), built at fourteen threads with `--release`, whose
+  `[[rebuilt]]` items then show the repeat of every stage.
 - **Flow repeatability.** Run rel-1 did not repeat main-9: their
   synthesis, floorplan and placement databases are byte-equal, but at the
   clock-tree stage `optimize_mirroring` turned two hold buffers,
