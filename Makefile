@@ -186,7 +186,7 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SIGNOFF_SPEF)/SS.spef flow/sc
 	cp flow/pin_order.txt $(BUILD)/views/
 
 # Copy the views that sign-off compares with a build ([[rebuilt]]) into
-# views/, after a make signoff at THREADS=8, for a commit
+# views/, after a make signoff at THREADS=14, for a commit
 COMMITTED_VIEWS := ifd.lef ifd_slow.lib ifd_fast.lib
 
 views-commit:

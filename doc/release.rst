@@ -12,11 +12,15 @@ Commit and run
 --------------
 
 Release 1.0 is not yet built. The release is one ``make signoff
-THREADS=8 SIGNOFF_FLAGS="--record --release"`` from a clean clone of the
-release commit, beside the locked limits. Run rel-1 of commit 02a526c
-started so, and had not ended when these notes were last written. Its
-record in ``runs/`` will name the commit, and this section will then name
-the record.
+THREADS=14 SIGNOFF_FLAGS="--record --release"`` from a clean clone of the
+release commit, beside the locked limits. Run rel-1 of commit 02a526c,
+the first such run, parted from run main-9 at the clock-tree stage, where
+the mirroring step turned two hold buffers differently, and was stopped
+unfinished. Commit 3477125 takes that step out of the flow; two clean
+clones of it repeat each other through global route (runs main-10 and
+main-10b, see *Release bars on the signed-off database (relcheck,
+rtl-plain)*). The release commit is the one that holds the views of a
+full run of the current flow, and its record in ``runs/`` will name it.
 
 Sign-off verdict
 ----------------
@@ -131,4 +135,9 @@ and what wasn't.
   SDC before their estimated parasitics, so their port references differ
   from sign-off's; the ECO, on sign-off's parasitics, corrects for that.
   The ECO's first route of its first pass stops on DRT-1231 at a pin it did
-  not touch, and its retry with that pin's net routes clean.
+  not touch. In main-9 the retry with that pin's net routed clean; in
+  main-10 the retry stopped too, at another such pin, and the third
+  attempt routed every signal net again from the guides.
+- **Repeatability.** The flow without the mirroring step repeated itself
+  through global route in two clean clones; that the later stages repeat
+  is shown only when a second full run builds the committed views equal.

@@ -116,7 +116,7 @@ default four threads.
 | `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails above an 8% screen |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
 | `make views`, `make readback` | the hand-off views, and their read-back on a wrapper as the chip reads them (see [doc/integration.rst](doc/integration.rst)) |
-| `make views-commit` | copies the abstract LEF and both timing models from the build into `views/`, after a `make signoff` at eight threads, for sign-off's comparison of committed and built views |
+| `make views-commit` | copies the abstract LEF and both timing models from the build into `views/`, after a `make signoff` at fourteen threads, for sign-off's comparison of committed and built views |
 | `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
@@ -223,8 +223,10 @@ folder outside the checkout if you want the results to survive it.
   main-9's, copied by `make views-commit` from its build after its `make
   views` and read-back had passed at SS and FF, before its `signoff run`
   ended. Sign-off's `[[rebuilt]]` entries compare them with the views
-  that each full run builds, so the release run at eight threads must
-  build them equal.
+  that each full run builds. Main-9's flow had the mirroring step, so a
+  run of the current flow does not build them; they are replaced by
+  main-10's (or a later run's) views, and the release run at fourteen
+  threads must then build those equal.
   ASAP7 has one set of extraction rules, so both SPEF files are equal, and
   `write_timing_model` leaves the derates out of the models (see
   [doc/integration.rst](doc/integration.rst)).
