@@ -276,7 +276,7 @@ records named in the last column give the cause and the fix.
      - :doc:`release_trial`
    * - main-10
      - 3477125
-     - ``make signoff`` from a clean clone at 14 threads: ECO pass 2 functional session (run not ended when recorded)
+     - ``make signoff`` from a clean clone at 14 threads: ECO pass 2, routing its second attempt (run not ended when recorded)
      - +5.7 (sign-off SPEF of ECO pass 1)
      - 0
      - +11.1 (FF, func); +16.8 (shift, FF)

@@ -84,6 +84,14 @@ DRT-1231 at scan-enable pins of flops that the ECO did not touch, as
 main-7's incremental attempts had, and the third attempt routed every
 signal net from the guides, the flow's fallback, in 78 minutes.
 
-Not yet run when this record was written: the second pass's route, the
-final stage, the views, their read-back, the clock report, the scan shift
-and sign-off.
+The second pass's first route attempt stopped on DRT-1231 after 2,875 s,
+at the SI pin of ``u_output/end_record_generation[4]``, a flop that the
+pass did not touch, and the second attempt, with that pin's net
+(``u_output/net12341``) added to the six changed nets, started at 21:14.
+
+Not yet run when this record was written: the end of the second pass's
+route, the final stage, the views, their read-back, the clock report, the
+scan shift and sign-off. The run was left going at 21:20; a session that
+ends stops it, and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` in
+the same clone and build folder then goes on from the last database that
+a stage finished, each stage being a session of its own.

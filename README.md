@@ -23,9 +23,9 @@ its views are the ones in `views/`. Commit 3477125 then took the mirroring
 step out of the flow, because it made two runs of one commit part at the
 clock-tree stage (see Flow repeatability under [Open items](#open-items)).
 Two clean clones of 3477125 repeat each other through global route, and
-the full run of it, main-10 at fourteen threads, had reached the ECO's
-second pass with setup +5.7 ps and hold +11.1 ps on sign-off's parasitics
-when this was written (see [runs/signoff_main10.rst](runs/signoff_main10.rst));
+the full run of it, main-10 at fourteen threads, was routing the ECO's
+second pass (setup +5.7 ps and hold +11.1 ps on sign-off's parasitics of
+the first) when this was written (see [runs/signoff_main10.rst](runs/signoff_main10.rst));
 it gives no sign-off figure yet, so the flow at the current commit is not
 yet signed off by a run of its own. **Release 1.0 is not signed off at the
 release bars.** On main-9's own build, `signoff run --release` (runs
@@ -210,6 +210,13 @@ folder outside the checkout if you want the results to survive it.
   (retrying with the named nets, `pin_access` first, the neighbours' nets)
   did not remove it. The route from the guides (about 50 min) stays the
   fallback for a third stop.
+  In main-10 four of its five attempts so far stopped on DRT-1231 at
+  scan pins of untouched flops (after 581 s, 801 s and 2,875 s), and the
+  first pass routed from the guides in 4,709 s. Routing every pass from
+  the guides at once would spend about 78 minutes a pass at fourteen
+  threads against the stops' 10 to 71 minutes each; it is not in the flow
+  yet, since it would change the views of the run that the release is to
+  repeat.
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
