@@ -107,9 +107,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 # Two passes: the first mends clock pins, slow nets, setup and hold, and its
 # new wires are extracted again for the second, which repairs what the new
 # routes moved. Each pass repairs the functional mode first and then hold in
-# scan shift, one session a mode. Each pass routes only the nets it changed. A route that stops
-# on DRT-1231 is tried again with the named pins' nets, and then from the
-# guides with every signal wire dropped.
+# scan shift, one session a mode, and then routes from the guides with every
+# signal wire dropped: routes of only the changed nets stopped on DRT-1231 at
+# pins that the pass had not touched, after 10 to 71 minutes (runs main-9 and
+# main-10), while a route from the guides took about 78 minutes and was clean.
 eco: $(BUILD)/5_4_eco.odb
 
 define eco_pass
@@ -124,13 +125,8 @@ $(BUILD)/$(2).odb: $(BUILD)/$(1).odb $(BUILD)/$(2)_parasitics/parasitics/SS.spef
 	    IFD_PARASITICS=$(BUILD)/$(2)_parasitics/parasitics \
 	    $(OPENROAD) -log $(BUILD)/$(2)_$$$$mode.log flow/scripts/eco.tcl || exit 1; \
 	done
-	for attempt in 1 2 3; do \
-	  IFD_BUILD=$(BUILD) IFD_ECO=$(2) IFD_ECO_ATTEMPT=$$$$attempt \
-	    $(OPENROAD) -log $(BUILD)/$(2)_route_$$$$attempt.log flow/scripts/eco_route.tcl; \
-	  status=$$$$?; \
-	  if [ $$$$status -eq 0 ]; then break; fi; \
-	  if [ $$$$status -ne 3 ] || [ $$$$attempt -eq 3 ]; then exit 1; fi; \
-	done
+	IFD_BUILD=$(BUILD) IFD_ECO=$(2) \
+	  $(OPENROAD) -log $(BUILD)/$(2)_route.log flow/scripts/eco_route.tcl
 	test -s $$@
 endef
 
