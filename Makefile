@@ -25,7 +25,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early \
+.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early proofs \
         readback cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -249,8 +249,13 @@ bench:
 fourstate:
 	LANES=$(LANES) scripts/fourstate.sh
 
+# The proofs behind the mutants that survive the bench, each also seen to
+# fail on its bad input
+proofs:
+	scripts/mutant_proofs.sh $(BUILD)/proofs
+
 # Short checks for every landing
-ci: cases-check model-test fourstate bench check-layout early
+ci: cases-check model-test fourstate proofs bench check-layout early
 
 clean:
 	rm -rf $(BUILD)

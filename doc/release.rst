@@ -130,14 +130,15 @@ and what wasn't.
   integrations), STATUS bit 4 after the integrations-ended count has
   stopped, or an APB master that holds an access through ``presetn``.
   Mutants 91, 101 and 107 survive the testbench; their SymbiYosys proofs
-  under ``tests/mutants/`` are run by hand, not by ``make ci``.
+  under ``tests/mutants/`` run in ``make ci`` (``make proofs``), each
+  also on a bad input that it must fail.
 - **Flow.** The clock-tree, shift-hold and global-route stages read the
   SDC before their estimated parasitics, so their port references differ
   from sign-off's; the ECO, on sign-off's parasitics, corrects for that.
-  The ECO's first route of its first pass stops on DRT-1231 at a pin it did
-  not touch. In main-9 the retry with that pin's net routed clean; in
-  main-10 the retry stopped too, at another such pin, and the third
-  attempt routed every signal net again from the guides.
+  Routes of only the nets that an ECO pass changed stopped on DRT-1231 at
+  pins that the pass had not touched (runs main-7 to main-10), so each pass
+  now drops every signal wire and routes from the guides, about 78 minutes
+  a pass at fourteen threads.
 - **Repeatability.** The flow without the mirroring step repeated itself
   through global route in two clean clones; that the later stages repeat
   is shown only when a second full run builds the committed views equal.

@@ -174,14 +174,34 @@ Mutant survivors
 Three mutants of the sign-off's mutant run survive the testbench. Each is
 covered instead by a proof with SymbiYosys on its own unit, kept in
 ``tests/mutants/``. The proofs read the RTL unchanged and bind their
-properties into it. Run them from the top of the checkout:
+properties into it. ``make proofs`` (part of ``make ci``) runs
+``scripts/mutant_proofs.sh``, which runs each proof and then each on its
+bad input, and fails unless the three proofs end in ``DONE (PASS)`` and
+the three bad inputs in ``DONE (FAIL)``:
 
-.. code-block:: sh
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-   sby -f -d /tmp/ifd_apb tests/mutants/apb.sby
-   sby -f --prefix /tmp/ifd_output tests/mutants/output.sby
+   * - Run
+     - Expected
+   * - ``apb``
+     - ``apb.sby``: PASS by k-induction
+   * - ``dump_lock``, ``replaced``
+     - the two tasks of ``output.sby``: PASS by k-induction
+   * - ``apb_free_master``
+     - ``apb.sby`` with ``FREE_MASTER``, which drops the assumption that
+       the master lowers ``penable`` after ``pready``: FAIL
+   * - ``dump_lock_free_push``
+     - task ``dump_lock`` with ``FREE_END_PUSH``, which lets an end record
+       be queued during a dump: FAIL
+   * - ``replaced_mutant``
+     - task ``replaced`` on a copy of ``ifd_output.sv`` in which the
+       records-replaced count steps without saturating (mutant 107): FAIL
+       in the base case at step 2
 
-Each ends with ``DONE (PASS)`` after a proof by k-induction.
+A proof that ends in neither (an error, a time-out of 600 s, a missing
+``sby`` or ``yices-smt2``) fails the script. All six took about 6 s here.
 
 .. list-table::
    :header-rows: 1

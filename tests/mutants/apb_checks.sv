@@ -116,8 +116,10 @@ module ifd_apb_proof (
         assume (psel && penable && paddr == last_addr && pwrite == last_write && pwdata == last_wdata);
       if (last_select && last_enable && !last_ready && !rst && !last_reset)
         assume (psel && penable && paddr == last_addr && pwrite == last_write && pwdata == last_wdata);
+`ifndef FREE_MASTER
       if (last_select && last_enable && last_ready)
         assume (!penable);
+`endif
     end
   end
 

@@ -104,11 +104,11 @@ default four threads.
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | the short checks: cases, model tests, four-state simulation, testbench, coverage and mutants, the flow through placement, the layout check and `signoff run --early` |
+| `make ci` | the short checks: cases, model tests, four-state simulation, the mutant proofs (`make proofs`), testbench, coverage and mutants, the flow through placement, the layout check and `signoff run --early` |
 | `make synth` | ORFS synthesis, hierarchical down to the units |
 | `make floorplan`, `make place` | the project's floorplan and placement stages |
 | `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
-| `make eco` | the ECO on the routed block in two passes, each on the parasitics that `signoff run --only parasitics` extracts from its input, each routing only the nets it changed |
+| `make eco` | the ECO on the routed block in two passes, each on the parasitics that `signoff run --only parasitics` extracts from its input, each routed again from the guides |
 | `make final`, `make gds` | fill and the final database, GDS |
 | `make clock-report` | insertion delay, skew and port-register spread, one corner a session; fails on a port register outside its window or a clock pin over 60 ps at TT |
 | `make slew-survey` | every net with more than 32 loads or a load pin above 272 ps (85% of the slew limit), one corner a session, for `STAGE` |
@@ -198,25 +198,18 @@ folder outside the checkout if you want the results to survive it.
   parasitics, so their port delays count from other registers than
   sign-off's. Only the ECO, on sign-off's parasitics, reads them as
   sign-off does.
-- **ECO.** Each pass drops only the wires of the nets it changed and routes
-  again. In main-8 both passes routed incrementally (70 and 37 min). The
-  first attempt of the first pass stopped on DRT-1231 after 1,909 s on a
-  scan-enable pin of an untouched flop, and the retry with that pin's net
-  routed with no violation. The second pass, with 3 cells and 6 nets
-  changed, still met 257 markers after the router's first iteration, so
-  the markers come from the untouched routes as the router reads the
-  database again, not from the changes. In main-7 every incremental
-  attempt had stopped on DRT-1231, and three attempts to avoid that
-  (retrying with the named nets, `pin_access` first, the neighbours' nets)
-  did not remove it. The route from the guides (about 50 min) stays the
-  fallback for a third stop.
-  In main-10 four of its five attempts so far stopped on DRT-1231 at
-  scan pins of untouched flops (after 581 s, 801 s and 2,875 s), and the
-  first pass routed from the guides in 4,709 s. Routing every pass from
-  the guides at once would spend about 78 minutes a pass at fourteen
-  threads against the stops' 10 to 71 minutes each; it is not in the flow
-  yet, since it would change the views of the run that the release is to
-  repeat.
+- **ECO.** Routes of only the nets that a pass changed stopped on
+  DRT-1231 (a pin without an access point) at scan pins of flops that the
+  pass had not touched: in main-7 at every incremental attempt, in main-8
+  and main-9 at the first attempt of the first pass, and in main-10 at four
+  of five attempts (after 581 s, 801 s, 2,875 s and one unfinished). Three
+  earlier attempts to avoid it (retrying with the named nets, `pin_access`
+  first, the neighbours' nets) did not. Commit 8404b77 routes every pass
+  from the guides with every signal wire dropped, the fallback that routed
+  main-10's first pass clean in 4,709 s, so that a pass costs about 78
+  minutes at fourteen threads and no stop. Slack after such a route was
+  read on sign-off's parasitics in main-10's second pass (+5.7 ps setup,
+  +8.3 ps hold before its repair).
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
@@ -245,8 +238,10 @@ folder outside the checkout if you want the results to survive it.
   records-replaced count never falls except at reset, and saturating it in
   simulation needs 33,554,432 cycles. The proof of 101 shows `!dump_lock`
   redundant in the end-record send, and the proof of 91 shows that only a
-  master that breaks APB3 can tell `!pready` apart. The proofs are run by
-  hand, not by `make ci`.
+  master that breaks APB3 can tell `!pready` apart. `make proofs`, part
+  of `make ci`, runs the three proofs and sees each fail on its bad input
+  (a master that keeps `penable` after `pready`, end records queued during
+  a dump, the count without saturation).
 - **Test timing.** The two directed phases that were placed by measured
   latency (dump requests in the classifier drain, and the table copy among
   the accesses after `presetn`) check from the ports that each request
