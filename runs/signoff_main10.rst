@@ -89,9 +89,15 @@ at the SI pin of ``u_output/end_record_generation[4]``, a flop that the
 pass did not touch, and the second attempt, with that pin's net
 (``u_output/net12341``) added to the six changed nets, started at 21:14.
 
-Not yet run when this record was written: the end of the second pass's
-route, the final stage, the views, their read-back, the clock report, the
-scan shift and sign-off. The run was left going at 21:20; a session that
-ends stops it, and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` in
-the same clone and build folder then goes on from the last database that
-a stage finished, each stage being a session of its own.
+The session that ran it ended during that attempt. Commit 8404b77 then
+made every ECO pass route from the guides with every signal wire dropped,
+which is the third attempt's procedure, and the run was resumed at 22:27
+on the next day with ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` in
+the same clone, pulled to that commit, and the same build folder. Make
+keeps a database whose inputs are older, so the date of ``5_3_eco.odb``
+and of the second pass's parasitics was set forward by hand after the
+pull: the first pass's routes came from the third attempt, which read
+only ``5_3_eco_placed.odb`` and dropped every signal wire as the new
+script does, so only the order in which the wires were dropped differs.
+The second pass ran again from its functional session (same figures,
++5.7 ps and +11.1 ps, 3 cells and 6 nets) and routed from the guides.
