@@ -99,8 +99,9 @@ core 257.04 x 126.36 um, five SRAMs as in
 ## Building and testing
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. CI runs it on a clean checkout, where it took 952 s at the
-default four threads.
+`make ci`. CI runs it on a clean checkout at the default four threads; its
+last run before commit 5e4160d, which added the mutant proofs (about 6 s),
+took 2,204 s.
 
 | Target | What it does |
 | --- | --- |
