@@ -25,7 +25,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early proofs \
+.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early proofs wrap-test \
         readback cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -228,6 +228,7 @@ signoff:
 	$(MAKE) clock-report STAGE=6_final THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) wrap-test || status=1; \
 	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
@@ -253,6 +254,11 @@ fourstate:
 # fail on its bad input
 proofs:
 	scripts/mutant_proofs.sh $(BUILD)/proofs
+
+# Integration number wrap and count saturation, about eight minutes on one
+# thread, too long for CI
+wrap-test:
+	scripts/wrap_test.sh $(BUILD)/wrap
 
 # Short checks for every landing
 ci: cases-check model-test fourstate proofs bench check-layout early

@@ -126,10 +126,12 @@ and what wasn't.
 - **Scan.** The shift simulation flushes all eight chains without real
   delays and simulates no capture. Hold in shift rests on the sign-off
   timing. No test patterns are delivered.
-- **Function.** No test reaches a wrap of the integration number (65,536
-  integrations), STATUS bit 4 after the integrations-ended count has
-  stopped, or an APB master that holds an access through ``presetn``.
-  Mutants 91, 101 and 107 survive the testbench; their SymbiYosys proofs
+- **Function.** No test reaches an APB master that holds an access
+  through ``presetn``. The integration number's wrap, the counts' stop at
+  65,535 and STATUS bit 4 after that are reached only by ``make
+  wrap-test``, a bench of its own that compares records field by field
+  but not with the reference model, and sees only 73 of its 66,049 clean
+  end records at the port. Mutants 91, 101 and 107 survive the testbench; their SymbiYosys proofs
   under ``tests/mutants/`` run in ``make ci`` (``make proofs``), each
   also on a bad input that it must fail.
 - **Flow.** The clock-tree, shift-hold and global-route stages read the

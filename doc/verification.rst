@@ -238,7 +238,39 @@ A proof that ends in neither (an error, a time-out of 600 s, a missing
        far more than the bench can run within its time limit. Task ``replaced`` of ``output.sby``
        proves from any state that the count never falls except at reset.
        On a copy of the unit with the saturation removed it fails in two
-       cycles, so the proof catches this mutant.
+       cycles, so the proof catches this mutant. ``make wrap-test``
+       catches it in simulation too (see Wrap and saturation test).
 
 The two output proofs hold every clock gate open, which is safe because
 both properties read only flops on the ungated clock.
+
+Wrap and saturation test
+------------------------
+
+The integration number's wrap from 65535 to 0, the stop of the counts in
+the end record at 65,535 and STATUS bit 4 after the integrations-ended
+count has stopped need more than 65,536 integrations. ``make wrap-test``
+runs them in a bench of its own, ``tests/wrap/ifd_wrap_tb.sv``, which
+generates its frames and checks each record that reaches the port field
+by field, without case files or the reference model. Its README gives the
+two phases, the checks and the points that the interface guide leaves
+open. It takes about 35.7 million cycles, 8 to 9 minutes with Verilator on
+one thread, so it runs in ``make signoff`` and not in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - RTL
+     - Result
+     - First error
+   * - Frozen RTL (run wrap-2)
+     - PASS at cycle 35,668,222
+     -
+   * - Integrations-ended count wraps
+     - FAIL
+     - cycle 1,841,356, record of run 65535 with ended 0
+   * - Records-replaced count wraps (mutant 107)
+     - FAIL
+     - cycle 35,536,509, replaced 188 for 65,535
+

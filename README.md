@@ -116,9 +116,10 @@ took 2,204 s.
 | `make check-layout` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails above an 8% screen |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
+| `make wrap-test` | the integration number's wrap and the counts' stop at 65,535, about 35.7 million cycles in a bench of its own (`tests/wrap/`) |
 | `make views`, `make readback` | the hand-off views, and their read-back on a wrapper as the chip reads them (see [doc/integration.rst](doc/integration.rst)) |
 | `make views-commit` | copies the abstract LEF and both timing models from the build into `views/`, after a `make signoff` at fourteen threads, for sign-off's comparison of committed and built views |
-| `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
+| `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation, the wrap test and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
 repeats exactly only at a fixed count. `LANES` is 1, as settled at the first
@@ -233,7 +234,8 @@ folder outside the checkout if you want the results to survive it.
   [doc/integration.rst](doc/integration.rst)).
 - **Scan.** The shift simulation has no real delays and simulates no
   capture. Shift-mode hold rests on the sign-off timing.
-- **Mutant survivors.** Mutants 91, 101 and 107 survive the testbench.
+- **Mutant survivors.** Mutants 91, 101 and 107 survive the testbench
+  (107 is caught by `make wrap-test`, which the mutant run does not use).
   Each has a SymbiYosys proof under `tests/mutants/` (see Mutant survivors
   in the verification guide). The proof of 107 catches it: the
   records-replaced count never falls except at reset, and saturating it in
@@ -258,13 +260,19 @@ folder outside the checkout if you want the results to survive it.
   bench checks `prdata` on writes and errors and an access begun while
   `rst_n` is low, and the `table` test wraps the generation. No test
   reaches a master that holds an access through `presetn` (performed
-  twice), STATUS bit 4 after the count has stopped, or a wrap of the
-  integration number. That wrap needs 65,536 integrations, which is
-  33,554,432 cycles as clean one-frame integrations, or about 10 million
-  as integrations abandoned at bin 1 with the model's bound of 150 cycles
-  on each abandoned record. Verilator runs the bench at about 120,000
-  cycles a second, so either would take well over the 40 s that all runs
-  together may use.
+  twice). The integration number's wrap, the counts that stop at 65,535
+  and STATUS bit 4 after the integrations-ended count has stopped need
+  more than 65,536 integrations, far beyond the bench's 40 s, so they have
+  a bench of their own, `make wrap-test` (`tests/wrap/`), run by `make
+  signoff`: 65,600 integrations abandoned at bin 1, then 66,049 clean
+  one-frame integrations under back-pressure. It passed on the frozen RTL
+  (run wrap-2, 35,668,222 cycles, 97 s to build and 406 s to simulate on
+  one thread beside a layout run), and failed on two copies of the RTL,
+  one whose integrations-ended count wraps and one whose records-replaced
+  count wraps (mutant 107). In its clean phase only 73 of 66,049 end
+  records reach the port; the rest are checked through the
+  records-replaced count. The events-dropped and frames-skipped counts
+  never step there, so their stop is not tested.
 - **Adder comparison.** Each adder form was placed once. The default form
   was neither routed nor simulated.
 - **SRAM models.** The fakeram views are typical only and derated by 10%;
