@@ -7,12 +7,14 @@ chains. This page gives what you need to place, connect, power and time an
 instance. Ports and registers are in :doc:`interface`, the outline and pin
 plan in :doc:`floorplan`.
 
-Figures marked main-9 come from run main-9, a sign-off run from a clean
-clone of commit 0d1ad52, and its final database (see *Clean clone at one
-commit, with the shift-hold session in the ECO (main-9)*). That run is
-signed off: SIGNOFF PASS, with setup and hold met in both modes at every
-corner. Timing through the SRAMs rests on their typical-only views and is
-an estimate.
+Figures marked main-10 come from run main-10, a sign-off run from a
+clean clone of commit 3477125 at fourteen threads, resumed at commit
+8404b77 for the ECO's second pass, and its final database
+(see *Clean clone without the mirroring step (main-10)*). Its views are
+the ones committed. ``signoff run`` on that database with
+those views committed (run main-10s) gave SIGNOFF PASS, with setup and
+hold met in both modes at every corner. Timing through the SRAMs rests
+on their typical-only views and is an estimate.
 
 Placement
 ---------
@@ -23,8 +25,8 @@ west edge. Leave the west edge free for those routes. The other two edges
 carry no pins.
 
 Signals use M1 to M7 only. The abstract blocks M1 to M7 from the origin to
-259.21 x 128.87 um (main-9), the extent of the block's own shapes, so a
-band of about 2.1 um along the east edge and 1.8 um along the north edge
+259.21 x 129.43 um (main-10), the extent of the block's own shapes, so a
+band of about 2.1 um along the east edge and 1.3 um along the north edge
 is open on every layer. Keep your routes out of that band, or give the
 block a halo. On M8 and M9 the abstract declares only the block's own
 straps (see Power), so your straps on those layers can run over the whole
@@ -45,8 +47,8 @@ and from the north on the west edge. Every pin is 0.024 um wide and reaches
    * - Edge
      - Pins, in order
      - Layer
-     - Pitch (main-9)
-     - Span (main-9)
+     - Pitch (main-10)
+     - Span (main-10)
    * - South
      - ``bin_tdata[0]`` to ``bin_tdata[95]``, ``bin_tvalid``, ``bin_tlast``,
        ``evt_tdata[0]`` to ``evt_tdata[127]``, ``evt_tvalid``,
@@ -77,24 +79,24 @@ Clocks and resets
 
    * - Clock
      - What the chip must supply
-     - Insertion at SS, min / mean / max (main-9)
-     - Insertion at FF, min / mean / max (main-9)
+     - Insertion at SS, min / mean / max (main-10)
+     - Insertion at FF, min / mean / max (main-10)
    * - ``clk``
      - 1.125 GHz (888.889 ps) core clock, from the DFE's clock tree
-     - 293.6 / 331.9 / 382.3 ps
-     - 183.5 / 205.4 / 233.8 ps
+     - 275.8 / 330.8 / 381.1 ps
+     - 169.1 / 203.5 / 232.7 ps
    * - ``pclk``
      - 200 MHz APB clock, asynchronous to ``clk``
-     - 99.5 / 107.5 / 113.1 ps
-     - 58.9 / 66.0 / 71.3 ps
+     - 98.5 / 104.6 / 114.1 ps
+     - 57.8 / 63.0 / 68.1 ps
 
 Insertion runs from the clock port to every register's clock pin, 10,046
-sinks on ``clk`` and 208 on ``pclk`` (main-9), with the constraints' BUFx4
+sinks on ``clk`` and 208 on ``pclk`` (main-10), with the constraints' BUFx4
 driver in front of the port (``make clock-report`` on the final database
 with sign-off's parasitics). The mean is the figure that the port budgets
 count from. The timing models carry the same trees without the driver as
-their clock-tree arcs, 267.9 to 374.6 ps at SS and 172.1 to 231.8 ps at FF
-on ``clk`` (main-9 views). The port budgets assume that the DFE's registers
+their clock-tree arcs, 250.3 to 372.5 ps at SS and 158.3 to 230.3 ps at FF
+on ``clk``, rising edge (main-10 views). The port budgets assume that the DFE's registers
 are clocked at the block's mean arrival. If your tree reaches them earlier
 or later, the difference comes out of the budgets.
 
@@ -186,7 +188,7 @@ and their budget is nominal. ``rst_n`` and ``presetn`` are bounded to one
 check. ``scan_mode`` and ``scan_en`` must stay low in functional operation.
 
 The block's own slack on these budgets, timed from the final database with
-sign-off's parasitics, one corner a session (main-9, ``make readback``):
+sign-off's parasitics, one corner a session (main-10, ``make readback``):
 
 .. list-table::
    :header-rows: 1
@@ -198,43 +200,43 @@ sign-off's parasitics, one corner a session (main-9, ``make readback``):
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +258.4 ps
-     - +386.1 ps
-     - +78.6 ps
-     - +25.1 ps
+     - +216.2 ps
+     - +373.7 ps
+     - +68.4 ps
+     - +18.8 ps
    * - Event stream in
-     - +25.1 ps
-     - +213.1 ps
-     - +67.4 ps
-     - +23.0 ps
+     - +44.8 ps
+     - +216.2 ps
+     - +59.3 ps
+     - +18.9 ps
    * - Event stream out
-     - +244.5 ps
-     - +346.9 ps
-     - +69.3 ps
+     - +262.8 ps
+     - +358.6 ps
+     - +70.0 ps
      - +30.6 ps
    * - APB in
-     - +2320.5 ps
-     - +2397.0 ps
-     - +62.4 ps
-     - +18.2 ps
+     - +2319.2 ps
+     - +2396.4 ps
+     - +64.2 ps
+     - +20.6 ps
    * - APB out
-     - +1986.0 ps
-     - +2236.9 ps
-     - +378.8 ps
-     - +182.8 ps
+     - +2006.1 ps
+     - +2247.7 ps
+     - +357.9 ps
+     - +173.4 ps
    * - Scan in
-     - +512.0 ps
-     - +636.7 ps
-     - +56.8 ps
-     - +19.0 ps
+     - +495.8 ps
+     - +637.4 ps
+     - +41.0 ps
+     - +16.5 ps
    * - Scan out
-     - +515.0 ps
-     - +633.5 ps
-     - +109.1 ps
-     - +53.7 ps
+     - +507.6 ps
+     - +624.8 ps
+     - +111.8 ps
+     - +54.1 ps
 
-``evt_tready`` is the tight one. Its buffer tree leaves +25.1 ps of setup
-at SS (main-9), the least of any group. Do not spend more than its 400 ps
+``evt_tready`` is the tight one. Its buffer tree leaves +44.8 ps of setup
+at SS (main-10), the least of any group. Do not spend more than its 400 ps
 outside the block.
 
 Hold margin for flat timing
@@ -245,13 +247,15 @@ with its neighbours than when the block is timed alone. The block therefore
 targets at least +6 ps of hold at SS and FF at sign-off. The flow repairs
 hold with 15 ps beyond the 8 ps uncertainty at the clock-tree and
 global-route stages and 11 ps in the ECO, on sign-off's parasitics, so
-that the reroutes keep the 6 ps. Run main-9 left +29.4 ps at SS and
-+10.8 ps at FF in the functional mode, and +29.4 ps at SS and +10.7 ps at
-FF in scan shift, the least of it on an internal scan path. The path from
-``rst_n`` into ``u_core_reset.u_sync.stage1`` is timed for hold only in
-shift, and the ECO's shift session repairs it on sign-off's parasitics
-(see *Clean clone at one commit, with the shift-hold session in the ECO
-(main-9)*). Setup stays positive, with +6.8 ps at SS (main-9).
+that the reroutes keep the 6 ps. Run main-10 left +22.4 ps at SS and
++8.9 ps at FF in both modes, the least of it at FF on a lane queue
+register into the lane SRAM's write data, a path through the SRAM's
+typical-only view. The path from ``rst_n`` into
+``u_core_reset.u_sync.stage1`` is timed for hold only in shift, and the
+ECO's shift session repairs it on sign-off's parasitics when it needs it
+(in main-10 the worst shift hold was +16.6 ps before the ECO, so that
+session changed nothing). Setup stays positive, with +2.2 ps at SS
+(main-10).
 Time the block flat at FF before you freeze a chip around it.
 
 Power
@@ -280,13 +284,13 @@ straps, 10 points on VDD and 15 on VSS, which stand for the bumps at a
      - Run
    * - Block power, ``workload`` test at TT
      - 44.8 mW (estimate)
-     - main-9
+     - main-10
    * - Static drop on VDD
-     - 2.32% (16.3 mV), estimate
-     - main-9
+     - 2.33% (16.3 mV), estimate
+     - main-10
    * - Static drop on VSS
-     - 1.53%, estimate
-     - main-9
+     - 1.53% (10.7 mV), estimate
+     - main-10
    * - SRAM power in the analysis
      - 4 mW for HIST (256x256), 2.5 mW each for SPG and CYC0 (256x128),
        2 mW each for MAT0 and MAT1 (64x256), 13 mW in all
@@ -301,7 +305,7 @@ Scan
 ----
 
 Every flop is a mux-scan flop, and the 10,248 flops form eight chains of
-1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-9). Chain 6
+1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-10). Chain 6
 starts with the 207 ``pclk`` flops and crosses to its 1,074 ``clk`` flops
 through ``scan_lockup_latch``, a latch on ``pclk`` that is transparent while
 ``pclk`` is low. Every scan cell inverts, so ``scan_out`` is inverted
@@ -314,8 +318,8 @@ In shift, ``scan_mode`` and ``scan_en`` are high and the tester drives
 5 ns of input and output delay around the mean ``clk`` arrival. The latch
 lets the two clock ports arrive up to half a shift period apart, and
 ``make scan-shift`` flushed all eight chains both with the clocks together
-and with ``clk`` 3 ns behind ``pclk`` (main-9). Hold in shift was +29.4 ps
-at SS, +18.4 ps at TT and +10.7 ps at FF (main-9). The minimum input delay
+and with ``clk`` 3 ns behind ``pclk`` (main-10). Hold in shift was +22.4 ps
+at SS, +16.2 ps at TT and +8.9 ps at FF (main-10). The minimum input delay
 in shift is zero, so ``rst_n`` has a hold check into the first stage of its
 synchronizer; the ECO repairs that path in its shift session (see Hold
 margin for flat timing).
@@ -359,7 +363,7 @@ loaded, and one for each mode's SDC.
 
 The abstract and both timing models carry no date and come out the same
 from the same database, so they can be compared with committed copies.
-The repository carries main-9's ``ifd.lef``, ``ifd_slow.lib`` and
+The repository carries main-10's ``ifd.lef``, ``ifd_slow.lib`` and
 ``ifd_fast.lib`` under ``views/`` (``make views-commit``), and every full
 sign-off run checks that its build writes them equal.
 
@@ -390,7 +394,7 @@ The read-back fails when a port group misses its budget on the views, when
 the SDC gives a port another budget, when a pin is on another edge or out
 of the pin file's order, or when a port lacks its setup, hold or
 clock-to-output arc. The table gives the slack on the views and its
-difference from the block's own slack (views minus block), on the main-9
+difference from the block's own slack (views minus block), on the main-10
 database and its views.
 
 .. list-table::
@@ -403,46 +407,46 @@ database and its views.
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +283.8 (+25.4)
-     - +398.9 (+12.7)
-     - +101.4 (+22.8)
-     - +39.5 (+14.3)
+     - +245.0 (+28.9)
+     - +386.5 (+12.8)
+     - +91.4 (+23.0)
+     - +33.5 (+14.7)
    * - Event stream in
-     - +59.2 (+34.1)
-     - +230.7 (+17.6)
-     - +89.2 (+21.8)
-     - +36.7 (+13.8)
+     - +77.7 (+32.8)
+     - +231.9 (+15.8)
+     - +80.8 (+21.5)
+     - +33.7 (+14.8)
    * - Event stream out
-     - +237.4 (-7.1)
-     - +344.5 (-2.4)
-     - +99.7 (+30.4)
-     - +45.6 (+15.0)
+     - +255.6 (-7.2)
+     - +357.8 (-0.8)
+     - +100.2 (+30.2)
+     - +45.1 (+14.6)
    * - APB in
-     - +2329.2 (+8.7)
-     - +2401.6 (+4.6)
-     - +74.6 (+12.2)
-     - +24.3 (+6.0)
+     - +2327.6 (+8.4)
+     - +2400.9 (+4.5)
+     - +76.8 (+12.6)
+     - +26.9 (+6.2)
    * - APB out
-     - +1976.5 (-9.5)
-     - +2233.3 (-3.6)
-     - +407.9 (+29.1)
-     - +196.7 (+14.0)
+     - +1996.8 (-9.3)
+     - +2243.8 (-4.0)
+     - +384.9 (+27.1)
+     - +186.0 (+12.5)
    * - Scan in
-     - +538.0 (+26.0)
-     - +650.3 (+13.6)
-     - +75.2 (+18.4)
-     - +26.8 (+7.8)
+     - +523.6 (+27.8)
+     - +649.4 (+12.0)
+     - +61.6 (+20.6)
+     - +28.5 (+12.0)
    * - Scan out
-     - +507.8 (-7.3)
-     - +631.1 (-2.4)
-     - +137.8 (+28.6)
-     - +68.0 (+14.3)
+     - +500.2 (-7.4)
+     - +624.2 (-0.6)
+     - +140.8 (+29.0)
+     - +68.0 (+13.9)
 
 All figures are in ps. Every group met its budget at both corners, all 229
 south and 103 west pins stood in order on their edges, and no arc was
-missing. The views read up to 34 ps more setup slack and up to 30 ps more
+missing. The views read up to 33 ps more setup slack and up to 30 ps more
 hold slack than the block has, the size of the missing 5% derate on a
 330 ps clock tree at SS. Subtract the difference from the views' slack, or
 time flat, wherever a group comes near its budget. ``evt_tready`` at SS is
-such a case: the views give +59.2 ps where the block has +25.1 ps
-(main-9).
+such a case: the views give +77.7 ps where the block has +44.8 ps
+(main-10).

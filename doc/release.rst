@@ -11,24 +11,29 @@ and time it is in :doc:`integration`; ports and registers are in
 Commit and run
 --------------
 
-Release 1.0 is not yet built. The release is one ``make signoff
-THREADS=14 SIGNOFF_FLAGS="--record --release"`` from a clean clone of the
-release commit, beside the locked limits. Run rel-1 of commit 02a526c,
-the first such run, parted from run main-9 at the clock-tree stage, where
-the mirroring step turned two hold buffers differently, and was stopped
-unfinished. Commit 3477125 takes that step out of the flow; two clean
-clones of it repeat each other through global route (runs main-10 and
-main-10b, see *Release bars on the signed-off database (relcheck,
-rtl-plain)*). The release commit is the one that holds the views of a
-full run of the current flow, and its record in ``runs/`` will name it.
+The release commit is f7d2cc0, which holds run main-10's views. The
+release is one ``make signoff THREADS=14 SIGNOFF_FLAGS="--record
+--release"`` from a clean clone of it, beside the locked limits: run
+rel-2, started at 00:23 on the day after main-10's start, which had not
+ended when these notes were written. Its databases equal main-10's by
+``cmp`` through global route. Run rel-1 of commit 02a526c, the first such
+run, parted from run main-9 at the clock-tree stage, where the mirroring
+step turned two hold buffers differently, and was stopped unfinished.
+Commit 3477125 took that step out of the flow, and commit 8404b77 routes
+each ECO pass from the guides.
 
 Sign-off verdict
 ----------------
 
 Run main-9, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
 clone of commit 0d1ad52, gave SIGNOFF PASS (see *Clean clone at one
-commit, with the shift-hold session in the ECO (main-9)*), and the
-committed views are its views.
+commit, with the shift-hold session in the ECO (main-9)*). Run main-10 of
+the current flow (see *Clean clone without the mirroring step (main-10)*)
+gave SIGNOFF FAIL on ``rebuilt`` alone, because its clone held main-9's
+views; every other check passed, and its views are the committed ones.
+``signoff run`` at commit f7d2cc0 on main-10's build (run main-10s) then
+gave SIGNOFF PASS with 30 checks passed, ``rebuilt`` among them.
+
 
 At the release bars the same database fails one item. ``signoff run
 --release`` on main-9's build (run relcheck, see *Release bars on the
@@ -115,7 +120,7 @@ and what wasn't.
   holds empty SRAM cells, because the macros have no layout.
 - **Timing models.** ``write_timing_model`` leaves the 5% and 10% derates
   out of the models, so the views read more slack than the block has: up
-  to 34 ps of setup and 30 ps of hold at SS on main-9's views (section
+  to 33 ps of setup and 30 ps of hold at SS on main-10's views (section
   Read-back of the integration notes). Time the block flat wherever a
   port group comes near its budget.
 - **Parasitics.** ASAP7 has one set of extraction rules, so the SS and FF
@@ -142,5 +147,6 @@ and what wasn't.
   now drops every signal wire and routes from the guides, about 78 minutes
   a pass at fourteen threads.
 - **Repeatability.** The flow without the mirroring step repeated itself
-  through global route in two clean clones; that the later stages repeat
-  is shown only when a second full run builds the committed views equal.
+  through global route in three clean clones (main-10, main-10b, rel-2);
+  that the later stages repeat is shown only when rel-2 builds the
+  committed views equal.

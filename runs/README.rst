@@ -275,15 +275,35 @@ records named in the last column give the cause and the fix.
      - 76,956
      - :doc:`release_trial`
    * - main-10
-     - 3477125
-     - ``make signoff`` from a clean clone at 14 threads: ECO pass 2, routing its second attempt (run not ended when recorded)
-     - +5.7 (sign-off SPEF of ECO pass 1)
+     - 3477125, resumed at 8404b77
+     - ``make signoff`` from a clean clone at 14 threads: SIGNOFF FAIL, ``rebuilt`` only (main-9's views committed in the clone), 29 checks passed
+     - +2.2 (sign-off)
      - 0
-     - +11.1 (FF, func); +16.8 (shift, FF)
+     - +8.9 (sign-off, FF, func and shift)
      - 0
-     - 0 (ECO pass 1)
-     - n/a
+     - 0
+     - 76,854
      - :doc:`signoff_main10`
+   * - main-10s
+     - f7d2cc0
+     - ``signoff run`` on main-10's build with its views committed: SIGNOFF PASS, 30 checks passed
+     - +2.2 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF, func and shift)
+     - 0
+     - 0
+     - 76,854
+     - :doc:`signoff_main10`
+   * - rel-2
+     - f7d2cc0
+     - ``make signoff`` with ``--release`` from a clean clone at 14 threads: every database through global route equal to main-10's (not ended when recorded)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release_rel2`
    * - main-10b
      - 3477125
      - ``make grt`` from a clean clone beside main-10: every database through global route equal to main-10's

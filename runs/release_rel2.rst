@@ -1,0 +1,41 @@
+Release run of commit f7d2cc0 (rel-2)
+=====================================
+
+Run rel-2 is ``make signoff THREADS=14 SIGNOFF_FLAGS="--record
+--release"`` from a clean clone of commit f7d2cc0, placed beside the
+locked limits, with the build folder empty. The commit holds run
+main-10's abstract and timing models under ``views/``, so the release's
+``[[rebuilt]]`` items compare the views that rel-2 builds with main-10's.
+Its flow equals main-10's except that every ECO pass routes from the
+guides at once, which main-10's first pass did only at its third attempt
+(see *Clean clone without the mirroring step (main-10)*). It started at
+00:23, while main-10's views, clock report, scan shift and sign-off were
+still running.
+
+Stages that ended, against main-10's databases by ``cmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Written
+     - Against main-10
+   * - ``1_synth.v``, ``1_synth.odb``
+     - 00:28
+     - equal
+   * - ``2_floorplan.odb``, ``2_floorplan.def``
+     - 00:30
+     - equal
+   * - ``3_place.odb``
+     - 00:49
+     - equal
+   * - ``4_1_cts.odb``, ``4_cts.odb``
+     - 01:05
+     - equal
+   * - ``5_1_grt.odb``, ``5_1_grt.guide``
+     - 01:13
+     - equal
+
+Detailed route started at 01:13. Later stages, the views and the release
+sign-off had not ended when this record was written; it is completed when
+the run ends.

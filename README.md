@@ -16,70 +16,75 @@ and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
 and their known limits in the release notes,
 [doc/release.rst](doc/release.rst).
 
-**The block is signed off at commit 0d1ad52.** Run main-9, `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit, gave
-SIGNOFF PASS (see [runs/signoff_main9.rst](runs/signoff_main9.rst)), and
-its views are the ones in `views/`. Commit 3477125 then took the mirroring
-step out of the flow, because it made two runs of one commit part at the
-clock-tree stage (see Flow repeatability under [Open items](#open-items)).
-Two clean clones of 3477125 repeat each other through global route, and
-the full run of it, main-10 at fourteen threads, was routing the ECO's
-second pass (setup +5.7 ps and hold +11.1 ps on sign-off's parasitics of
-the first) when this was written (see [runs/signoff_main10.rst](runs/signoff_main10.rst));
-it gives no sign-off figure yet, so the flow at the current commit is not
-yet signed off by a run of its own. **Release 1.0 is not signed off at the
-release bars.** On main-9's own build, `signoff run --release` (runs
-relcheck and relcheck2) failed one item, `rtl:random`, which passes
-without `--release` on the same netlist; it is listed in `signoff/pending`
-as a `tool:` row (see [runs/release_trial.rst](runs/release_trial.rst)).
+**The block is signed off at commit 0d1ad52** by run main-9 (see
+[runs/signoff_main9.rst](runs/signoff_main9.rst)). The current flow,
+which leaves out the mirroring step (commit 3477125) and routes each ECO
+pass from the guides (commit 8404b77), was run in full as main-10 at
+fourteen threads (see [runs/signoff_main10.rst](runs/signoff_main10.rst)).
+Its own `signoff run` gave SIGNOFF FAIL on `rebuilt` alone, because its
+clone still held main-9's views, and every other check passed. Its views
+are now the committed ones (commit f7d2cc0), and `signoff
+run` at that commit on main-10's build (run main-10s, 01:15 to 02:27, 4
+jobs) gave **SIGNOFF PASS**, 30 checks passed, so main-10's database is
+signed off with the views that it built. The figures below are main-10's.
+
+**Release 1.0 is not signed off at the release bars.** On main-9's own
+build, `signoff run --release` (runs relcheck and relcheck2) failed one
+item, `rtl:random`, which passes without `--release` on the same netlist;
+it is listed in `signoff/pending` as a `tool:` row (see
+[runs/release_trial.rst](runs/release_trial.rst)). The release run, rel-2,
+a clean clone of commit f7d2cc0 built with `make signoff THREADS=14
+SIGNOFF_FLAGS="--record --release"`, was started at 00:23 and had not
+ended when this was written.
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-9, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
+The picture is the routed block of run main-10, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
 CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
 end, the lane fence between CYC0 and HIST, and the port strip along the
 south edge.
 
 ## Targets and results
 
-Figures are from run main-9: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 0d1ad52, unattended
-from synthesis to `signoff run` (see
-[runs/signoff_main9.rst](runs/signoff_main9.rst)), unless the row names
-another run. `runs/signoff.csv` was written by it. Timing through the
-SRAMs rests on their typical-only views and is an estimate.
+Figures are from run main-10: `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` from a clean clone of commit 3477125, resumed at
+commit 8404b77 for its ECO's second pass (see
+[runs/signoff_main10.rst](runs/signoff_main10.rst)), with the sign-off
+figures of its first `signoff run`, unless the row names another run.
+Timing through the SRAMs rests on their typical-only views and is an
+estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-9, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-9 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +6.8 ps (func); +151.8 ps at TT, +213.1 ps at FF | met | main-9 |
-| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +29.4 ps at SS, +18.4 ps at TT, +10.8 ps at FF (func) | met | main-9 |
-| Hold in scan shift | 0 ps | +29.4 ps at SS, +18.4 ps at TT, +10.7 ps at FF | met | main-9 |
-| Port registers against the mean arrival | 44.4 ps | 35.3 ps at SS (`evt_tvalid`), 29.3 ps at TT, 26.7 ps at FF | met | main-9 |
-| Clock pin slew at TT | 60 ps | 48.2 ps, 0 of 10,249 pins over | met | main-9 |
-| Data slew | 320 ps | 284.6 ps at SS, 190.7 ps at FF | met | main-9 |
-| Routing rules | 0 markers | 0 | met | main-9 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-9 |
-| Static IR drop per rail | 3% | 2.32% (16.3 mV) on VDD, 1.53% on VSS, at 44.8 mW on the `workload` run | met | main-9 |
-| SLVT share | 25% | 0.4% (331 of 76,956 cells) | met | main-9 final stage |
-| Fence density (register file and lane) | 70% | 62.3% after the ECO (10,487 members) | met | main-9 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-9, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-9 |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,956 final | met | synthesis sweep, main-9 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-9 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-9 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-9, `make fourstate` |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-10, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | main-10 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +2.2 ps (func); +160.5 ps at TT, +216.2 ps at FF | met | main-10 |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF (func) | met | main-10 |
+| Hold in scan shift | 0 ps | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF | met | main-10 |
+| Port registers against the mean arrival | 44.4 ps | 30.2 ps at SS (`scan_out[2]`), 24.1 ps at TT, 21.8 ps at FF | met | main-10, `make clock-report` |
+| Clock pin slew at TT | 60 ps | 45.9 ps, 0 of 10,249 pins over | met | main-10 |
+| Data slew | 320 ps | 271.9 ps at SS, 203.5 ps at FF | met | main-10 |
+| Routing rules | 0 markers | 0 | met | main-10 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-10 |
+| Static IR drop per rail | 3% | 2.33% (16.3 mV) on VDD, 1.53% (10.7 mV) on VSS, at 44.8 mW on the `workload` run | met | main-10 |
+| SLVT share | 25% | 0.4% (311 of 76,854 cells) | met | main-10 final stage |
+| Fence density (register file and lane) | 70% | 62.6% after the ECO (10,594 members) | met | main-10 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-10, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-10 (floorplan byte-equal to main-9's) |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,854 final | met | synthesis sweep, main-10 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-10 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-10 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-10, `make fourstate` |
+| Committed views rebuilt | equal | main-9's views against main-10's build: 0 of 3 equal (LEF differs, 1,025 and 1,066 Liberty entries); main-10's own views, committed: 3 of 3, a comparison with themselves | met in main-10s; a second build's repeat is pending in rel-2 | main-10, main-10s |
 | Release bars (`signoff run --release`) | nothing open | FAIL on `rtl:random` alone (13 differences, the five named in cycle 0, against the release's optimised RTL reading; 0 without `--release`); 30 checks passed, rebuilt 3 of 3 | pending, tool: see `signoff/pending` | relcheck on main-9's build, commit 02a526c; the same again in relcheck2 (commit 3477125) |
 
-The whole run gave SIGNOFF PASS with 29 checks passed (frozen, antenna,
-rebuilt, levels and record not applicable). It is the first clean-clone
-run with the ECO of commit 9fcff38, which reads sign-off's parasitics
-before the SDC and repairs scan-shift hold at FF in a session of its own;
-that session took main-8's one miss, `rst_n` into its synchronizer, from
--0.7 ps to +17.8 ps. Every stage before the ECO repeated main-8's figures
-exactly. The project's clock report, the views' read-back at SS and FF,
-both scan shift runs and the four-state simulation passed.
+Main-10's first `signoff run` gave SIGNOFF FAIL with 29 checks passed,
+`rebuilt` failed, and frozen, antenna, levels and record not applicable.
+Run main-10s, `signoff run --record` at commit f7d2cc0 on the same build,
+gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
+Its clock report, the views' read-back at SS and FF, both scan shift runs
+and the four-state simulation passed. Setup at SS came out 4.6 ps below
+main-9's and FF hold 1.9 ps below; both stay within their limits.
 
 ## RTL freeze
 
@@ -175,10 +180,11 @@ folder outside the checkout if you want the results to survive it.
   stands in, and no own check replaces it. While the row stands a release
   fails (an open item fails at `--release`). Run rel-1, the first
   clean-clone release run (commit 02a526c), parted from main-9 at the
-  clock-tree stage and was stopped unfinished. The release run still to
-  be made is a clean clone of the commit that holds main-10's views (or a
-  later run's), built at fourteen threads with `--release`, whose
-  `[[rebuilt]]` items then show the repeat of every stage.
+  clock-tree stage and was stopped unfinished. Run rel-2, a clean clone of
+  commit f7d2cc0, which holds main-10's views, built at fourteen threads
+  with `--release`, had not ended when this was written; its `[[rebuilt]]`
+  items show whether every stage repeats, and its `rtl:random` item whether
+  the `tool:` row still stands.
 - **Flow repeatability.** Run rel-1 did not repeat main-9: their
   synthesis, floorplan and placement databases are byte-equal, but at the
   clock-tree stage `optimize_mirroring` turned two hold buffers,
@@ -189,12 +195,13 @@ folder outside the checkout if you want the results to survive it.
   side at `THREADS=14` on a loaded machine, runs main-10 and main-10b, have
   byte-equal databases from synthesis through global route (clock trees
   and shift-hold step included; see
-  [runs/release_trial.rst](runs/release_trial.rst)). Detailed route, ECO
-  and the final stage were built once only (main-10), so their repeat
-  rests on the next full run, whose `[[rebuilt]]` items compare its views
-  with the committed ones. Main-9's views in `views/` come from the flow
-  with mirroring, so they are replaced by those of a run of 3477125 or
-  later.
+  [runs/release_trial.rst](runs/release_trial.rst)), and run rel-2, a
+  clean clone of f7d2cc0, repeats main-10's databases through global route
+  too. Detailed route, ECO and the final stage were built once only
+  (main-10), so their repeat rests on rel-2, whose `[[rebuilt]]` items
+  compare its views with main-10's, now committed. Main-10's first ECO
+  pass was routed by the earlier script's third attempt, which drops the
+  same wires as the current script in another order.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
   global-route stages still read the SDC before their estimated
   parasitics, so their port delays count from other registers than
@@ -218,17 +225,15 @@ folder outside the checkout if you want the results to survive it.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC for both
   modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
   a session, from sign-off's SPEF; `make readback` reads them back on a
-  wrapper. Main-9's views read back with every group within its budget at
-  SS and FF (views minus block: setup -9.5 to +34.1 ps and hold +12.2 to
-  +30.4 ps at SS, setup -3.6 to +17.6 ps and hold +6.0 to +15.0 ps at FF).
-  The abstract and both timing models in `views/` are run
-  main-9's, copied by `make views-commit` from its build after its `make
-  views` and read-back had passed at SS and FF, before its `signoff run`
-  ended. Sign-off's `[[rebuilt]]` entries compare them with the views
-  that each full run builds. Main-9's flow had the mirroring step, so a
-  run of the current flow does not build them; they are replaced by
-  main-10's (or a later run's) views, and the release run at fourteen
-  threads must then build those equal.
+  wrapper. Main-10's views read back with every group within its budget at
+  SS and FF (views minus block: setup -9.3 to +32.8 ps and hold +12.6 to
+  +30.2 ps at SS, setup -4.0 to +15.8 ps and hold +6.2 to +14.8 ps at FF).
+  The abstract and both timing models in `views/` are run main-10's,
+  copied by `make views-commit` from its build after its `make views` and
+  read-back had passed at SS and FF, before its `signoff run` ended.
+  Sign-off's `[[rebuilt]]` entries compare them with the views that each
+  full run builds, and the release run at fourteen threads must build
+  them equal.
   ASAP7 has one set of extraction rules, so both SPEF files are equal, and
   `write_timing_model` leaves the derates out of the models (see
   [doc/integration.rst](doc/integration.rst)).
