@@ -16,7 +16,7 @@ release is one ``make signoff THREADS=14 SIGNOFF_FLAGS="--record
 --release"`` from a clean clone of it, beside the locked limits: run
 rel-2, started at 00:23 on the day after main-10's start, which had not
 ended when these notes were written. Its databases equal main-10's by
-``cmp`` through global route. Run rel-1 of commit 02a526c, the first such
+``cmp`` through detailed route. Run rel-1 of commit 02a526c, the first such
 run, parted from run main-9 at the clock-tree stage, where the mirroring
 step turned two hold buffers differently, and was stopped unfinished.
 Commit 3477125 took that step out of the flow, and commit 8404b77 routes
@@ -147,6 +147,7 @@ and what wasn't.
   now drops every signal wire and routes from the guides, about 78 minutes
   a pass at fourteen threads.
 - **Repeatability.** The flow without the mirroring step repeated itself
-  through global route in three clean clones (main-10, main-10b, rel-2);
-  that the later stages repeat is shown only when rel-2 builds the
-  committed views equal.
+  through global route in three clean clones (main-10, main-10b, rel-2),
+  and through detailed route in two (main-10, rel-2); that the ECO and
+  final stages repeat is shown only when rel-2 builds the committed views
+  equal.

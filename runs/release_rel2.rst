@@ -35,7 +35,12 @@ Stages that ended, against main-10's databases by ``cmp``:
    * - ``5_1_grt.odb``, ``5_1_grt.guide``
      - 01:13
      - equal
+   * - ``5_2_route.odb``
+     - 02:50 (97 min)
+     - equal
 
-Detailed route started at 01:13. Later stages, the views and the release
+The detailed route's log matches main-10's line for line apart from
+times and memory, and its database is byte-equal, so the router repeats
+at fourteen threads, here beside run main-10s on four more jobs. Later stages, the views and the release
 sign-off had not ended when this record was written; it is completed when
 the run ends.
