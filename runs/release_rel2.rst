@@ -38,9 +38,24 @@ Stages that ended, against main-10's databases by ``cmp``:
    * - ``5_2_route.odb``
      - 02:50 (97 min)
      - equal
+   * - ``5_3_eco_placed.odb`` (ECO pass 1, functional and shift sessions)
+     - 03:02
+     - equal
+   * - ``5_3_eco.odb`` (ECO pass 1, route from the guides, 4,442 s, 0 violations)
+     - 04:16
+     - same size, bytes differ; DEF written from each equal
 
 The detailed route's log matches main-10's line for line apart from
 times and memory, and its database is byte-equal, so the router repeats
-at fourteen threads, here beside run main-10s on four more jobs. Later stages, the views and the release
+at fourteen threads, here beside run main-10s on four more jobs.
+
+The ECO's first pass changed the same 33 nets, and its route from the
+guides met the same violation counts as main-10's third attempt at each
+iteration (14,924, 2,688, 1,970, then 0). Main-10 reached that route
+through two stopped attempts, whose DRT-1231 nets it dropped first, while
+rel-2 drops every wire in one pass, so the two databases hold the same
+wires in a different internal order. ``write_def`` of each ``5_3_eco.odb``
+(one OpenROAD session each) gave two DEF files of 89,424,809 bytes that
+``cmp`` finds equal, so placement and routing are the same. Later stages, the views and the release
 sign-off had not ended when this record was written; it is completed when
 the run ends.

@@ -197,10 +197,12 @@ folder outside the checkout if you want the results to survive it.
   and shift-hold step included; see
   [runs/release_trial.rst](runs/release_trial.rst)), and run rel-2, a
   clean clone of f7d2cc0, repeats main-10's databases through global route
-  and detailed route too (`5_2_route.odb` byte-equal). The ECO and the
-  final stage were built once only (main-10), so their repeat rests on
-  rel-2, whose `[[rebuilt]]` items compare its views with main-10's, now
-  committed. Main-10's first ECO
+  and detailed route too (`5_2_route.odb` byte-equal), and its ECO's
+  first pass gives the same placement and routes (DEF files equal; the
+  databases differ only in internal order, since main-10 dropped the
+  wires in another order). The ECO's second pass and the final stage were
+  built once only (main-10), so their repeat rests on rel-2, whose
+  `[[rebuilt]]` items compare its views with main-10's, now committed. Main-10's first ECO
   pass was routed by the earlier script's third attempt, which drops the
   same wires as the current script in another order.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
