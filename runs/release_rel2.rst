@@ -44,6 +44,10 @@ Stages that ended, against main-10's databases by ``cmp``:
    * - ``5_3_eco.odb`` (ECO pass 1, route from the guides, 4,442 s, 0 violations)
      - 04:16
      - same size, bytes differ; DEF written from each equal
+   * - ``5_4_eco_placed.odb`` (ECO pass 2, functional and shift sessions)
+     - 04:27
+     - same size, bytes differ as in pass 1; the same 3 cells and 6 nets
+       changed, +5.7 ps setup and +8.3 ps to +11.1 ps hold as main-10's
 
 The detailed route's log matches main-10's line for line apart from
 times and memory, and its database is byte-equal, so the router repeats
