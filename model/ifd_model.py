@@ -74,6 +74,10 @@ OUTPUT_SLACK = 4
 APB_AFTER_CLEAR = 120
 SLAVE_RELEASE = 24
 
+# After presetn rises the interface leaves reset within three pclk cycles and
+# resynchronizes within six more.
+PRESET_RESYNC = 9
+
 # The dump's last beat leaves the dump unit for the output registers once at
 # most one beat waits ahead of it, so up to two port beats before it is taken
 # (four cycles with evt_tready alternating).
@@ -206,11 +210,12 @@ class Record:
 
 
 class Access:
-    def __init__(self, write, address, data, abandoned=False):
+    def __init__(self, write, address, data, abandoned=False, held=False):
         self.write = write
         self.address = address
         self.data = data
         self.abandoned = abandoned
+        self.held = held
         self.certain = True
         self.land = None
         self.nominal = None
@@ -261,7 +266,7 @@ class Model:
         self.apb_pending = []
         self.apb_free = (-1, -1)
         self.accesses = []
-        self.abandon_next = None
+        self.preset_next = None
         self.windows = defaultdict(list)
         self.counter_changes = defaultdict(list)
         self.end_records = []
@@ -740,26 +745,43 @@ class Model:
     # APB side
 
     def queue_access(self, write, address, data=0):
-        abandoned = self.abandon_next is not None
-        access = Access(write, address, data, abandoned)
+        preset = self.preset_next
+        self.preset_next = None
+        held = preset is not None and preset[1]
+        access = Access(write, address, data, abandoned=preset is not None and not held, held=held)
         start = (max(self.tick, self.apb_free[0]), max(self.tick, self.apb_free[1]))
         access.land = (start[0] + ACCESS_LAND[0], start[1] + ACCESS_LAND[1])
-        if abandoned:
-            # The slave passes the access to the core before presetn reaches it, but only
-            # if it was idle when the setup phase began.
-            access.certain = self.tick > self.apb_free[1] + SLAVE_RELEASE
-            length = (2 + self.abandon_next + 16) * PCLK_CYCLES
-            self.apb_free = (start[0] + int(length), start[1] + int(length) + ACCESS_DONE[1])
-            self.abandon_next = None
-        else:
+
+        # The slave passes the access to the core before presetn reaches it, but only
+        # if it was idle when the setup phase began.
+        passed = self.tick > self.apb_free[1] + SLAVE_RELEASE
+        if preset is None:
             self.apb_free = (start[0] + ACCESS_DONE[0], start[1] + ACCESS_DONE[1])
+        elif not held:
+            access.certain = passed
+            length = (2 + preset[0] + 16) * PCLK_CYCLES
+            self.apb_free = (start[0] + int(length), start[1] + int(length) + ACCESS_DONE[1])
+        else:
+            # A held access is performed again once the interface has resynchronized,
+            # and only that second performance is answered.
+            first = Access(write, address, data, abandoned=True, held=True)
+            first.land = access.land
+            first.certain = passed
+            first.nominal = (first.land[0] + first.land[1]) // 2
+            self.apb_pending.append(first)
+            self.accesses.append(first)
+            rise = (start[0] + int((2 + preset[0]) * PCLK_CYCLES),
+                    start[1] + int((2 + preset[0] + PRESET_RESYNC) * PCLK_CYCLES))
+            access.land = (rise[0] + ACCESS_LAND[0], rise[1] + ACCESS_LAND[1])
+            self.apb_free = (rise[0] + ACCESS_DONE[0], rise[1] + ACCESS_DONE[1])
         access.nominal = (access.land[0] + access.land[1]) // 2
         self.apb_pending.append(access)
         self.accesses.append(access)
         return access
 
-    def apb_reset(self, cycles):
-        self.abandon_next = cycles
+    def apb_reset(self, cycles, held=False):
+        """presetn for cycles pclk cycles during the next access, which the master abandons or holds."""
+        self.preset_next = (cycles, held)
 
     def _apply_apb(self, until):
         while self.apb_pending and (until is None or self.apb_pending[0].nominal <= until):
@@ -767,6 +789,8 @@ class Model:
             before = self._register_state()
             self._access(access, access.nominal)
             if not access.certain and self._register_state() != before:
+                if access.held:
+                    raise Ambiguous(f"APB write of {access.address:03x} held through presetn may act once or twice")
                 raise Ambiguous(f"APB write of {access.address:03x} cut by presetn may or may not be performed")
 
     def _register_state(self):

@@ -159,8 +159,8 @@ class Case:
     def read(self, address, mask=FULL_MASK):
         self.commands.append(("Q", address, mask))
 
-    def apb_reset(self, cycles):
-        self.commands.append(("A", cycles))
+    def apb_reset(self, cycles, held=False):
+        self.commands.append(("H" if held else "A", cycles))
 
     def wait(self):
         self.commands.append(("S",))
@@ -249,8 +249,8 @@ class Case:
             self.accesses[index] = model.queue_access(True, command[1], command[2])
         elif op == "Q":
             self.accesses[index] = model.queue_access(False, command[1])
-        elif op == "A":
-            model.apb_reset(command[1])
+        elif op in "AH":
+            model.apb_reset(command[1], held=op == "H")
         elif op == "S":
             model.wait_apb()
         elif op == "T":
@@ -275,7 +275,7 @@ class Case:
             op = command[0]
             if op == "#":
                 lines.append(f"# {command[1]}")
-            elif op in "RIADMG":
+            elif op in "RIAHDMG":
                 lines.append(f"{op} {command[1]:x}")
             elif op == "F":
                 lines.append(f"F {command[1]:x} {command[2]:x}")
@@ -901,6 +901,20 @@ def build_resets(case):
     case.idle(300)
     for address in (ADDR_GENERATION, ADDR_STATUS, ADDR_INTEGRATION):
         case.read(address)
+    case.wait()
+
+    # Start the commit with the slave idle, so that it reaches the core before
+    # presetn falls and is made again after the reset, two copies in all. The
+    # read behind it follows closely and may be performed once or twice, which
+    # does not change its answer.
+    case.note("presetn while the master holds a table commit, then a read")
+    case.idle(50)
+    case.apb_reset(10, held=True)
+    case.write(ADDR_CONTROL, TABLE_COMMIT)
+    case.apb_reset(1, held=True)
+    case.read(ADDR_GENERATION)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_GENERATION)
     case.wait()
 
     case.note("test mode, each reset straight from its pin")

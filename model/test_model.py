@@ -193,6 +193,40 @@ def test_repeated_table_commit_cut_by_presetn():
     assert read.value == 1
 
 
+def test_table_commit_held_through_presetn_acts_twice():
+    model = quiet_model()
+    model.apb_reset(8, held=True)
+    commit = model.queue_access(True, ADDR_CONTROL, 2)
+    model.wait_apb()
+    model.idle(100)
+    read = model.queue_access(False, ADDR_GENERATION)
+    model.wait_apb()
+    model.finish()
+    assert not commit.abandoned and not commit.error
+    assert read.value == 2
+
+
+def test_table_commit_held_behind_another_is_ambiguous():
+    model = quiet_model()
+    model.queue_access(False, ADDR_NOISE_FLOOR)
+    model.apb_reset(8, held=True)
+    model.queue_access(True, ADDR_CONTROL, 2)
+    with pytest.raises(Ambiguous, match="once or twice"):
+        model.wait_apb()
+
+
+def test_held_access_behind_another_is_answered():
+    model = quiet_model()
+    model.queue_access(True, ADDR_NOISE_FLOOR, 62)
+    model.apb_reset(1, held=True)
+    model.queue_access(True, ADDR_NOISE_FLOOR, 62)
+    model.apb_reset(1, held=True)
+    read = model.queue_access(False, ADDR_NOISE_FLOOR)
+    model.wait_apb()
+    model.finish()
+    assert not read.abandoned and read.value == 62
+
+
 def test_dump_header_before_waiting_copy():
     model = Model(1)
     beats = run_two_frames(model=model, table_commit=True)

@@ -27,7 +27,7 @@ module ifd_tb;
   localparam int QUIET_CYCLES = 1000;
   localparam longint unsigned RUN_LIMIT_CYCLES = 64'd20_000_000;
 
-  typedef enum {APB_WRITE, APB_WRITE_ERROR, APB_READ, APB_RESET, CORE_RESET} apb_kind_t;
+  typedef enum {APB_WRITE, APB_WRITE_ERROR, APB_READ, APB_RESET, APB_HOLD, CORE_RESET} apb_kind_t;
 
   typedef struct {
     apb_kind_t   kind;
@@ -356,7 +356,7 @@ module ifd_tb;
         continue;
       end
       case (command.op)
-        "R", "I", "D", "A", "M", "G": begin
+        "R", "I", "D", "A", "H", "M", "G": begin
           needed = 1;
           count = $sscanf(rest, "%h", command.arg[0]);
         end
@@ -640,6 +640,7 @@ module ifd_tb;
       "X": queue_apb(command, APB_WRITE_ERROR);
       "Q": queue_apb(command, APB_READ);
       "A": queue_apb(command, APB_RESET);
+      "H": queue_apb(command, APB_HOLD);
       "G": open_window(command);
       "M": begin
         say($sformatf("cycle %0d: line %0d: scan_mode %0d", cycle, command.line, command.arg[0][0]));
@@ -975,12 +976,22 @@ module ifd_tb;
   endtask
 
   task automatic apb_complete(output logic [31:0] rdata, output logic error);
-    int waited = 1;
+    int waited;
+    bit answered;
     @(negedge pclk);
     penable = 1'b1;
+    apb_wait(1, rdata, error, waited, answered);
+  endtask
+
+  // Wait for pready, counting pclk cycles from the given start
+  task automatic apb_wait(int start, output logic [31:0] rdata, output logic error,
+                          output int waited, output bit answered);
+    waited = start;
+    answered = 1'b0;
     forever begin
       @(posedge pclk);
       waited++;
+      answered = pready;
       if (pready)
         break;
       if (waited >= APB_WAIT_LIMIT) begin
@@ -1045,7 +1056,7 @@ module ifd_tb;
     while (apb_queue.size() == 0)
       @(negedge pclk);
     item = apb_queue.pop_front();
-    if (item.kind == APB_RESET || item.kind == CORE_RESET) begin
+    if (item.kind inside {APB_RESET, APB_HOLD, CORE_RESET}) begin
       fail($sformatf("line %0d: APB reset without an access to abandon", reset_item.line));
       return;
     end
@@ -1068,12 +1079,68 @@ module ifd_tb;
     read_id(1'b0, "in the first pclk cycle after presetn rose");
   endtask
 
+  // Hold an access through an APB reset. The slave must not answer it while presetn is low,
+  // and answers it with its own result once the interface has resynchronized.
+  task automatic reset_held_access(apb_item_t reset_item);
+    apb_item_t item;
+    logic [31:0] rdata;
+    logic error;
+    int waited;
+    bit answered;
+    bit early = 1'b0;
+    while (apb_queue.size() == 0)
+      @(negedge pclk);
+    item = apb_queue.pop_front();
+    if (item.kind inside {APB_RESET, APB_HOLD, CORE_RESET}) begin
+      fail($sformatf("line %0d: APB reset without an access to hold", reset_item.line));
+      return;
+    end
+    say($sformatf("cycle %0d: line %0d: APB reset for %0d pclk cycles, access to %03h held",
+                  cycle, reset_item.line, reset_item.count, item.addr));
+
+    // Drop presetn after the second pclk edge, when the slave has passed the access on
+    apb_setup(item.addr, item.kind != APB_READ, item.data);
+    @(negedge pclk);
+    penable = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (reset_item.count) begin
+      @(posedge pclk);
+      early |= pready;
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    if (early)
+      fail($sformatf("line %0d: the held access to %03h was answered while presetn was low",
+                     reset_item.line, item.addr));
+
+    // Wait for the answer with the APB limit counted from the rise of presetn
+    apb_wait(0, rdata, error, waited, answered);
+    if (answered)
+      say($sformatf("cycle %0d: line %0d: held access to %03h answered %0d pclk cycles after %s",
+                    cycle, reset_item.line, item.addr, waited, "presetn rose"));
+    check_response(item, rdata, error);
+  endtask
+
+  task automatic check_response(apb_item_t item, logic [31:0] rdata, logic error);
+    if (item.kind == APB_WRITE_ERROR && !error)
+      fail($sformatf("line %0d: write of %08h to %03h ended without pslverr", item.line,
+                     item.data, item.addr));
+    if (item.kind != APB_WRITE_ERROR && error)
+      fail($sformatf("line %0d: %s %03h ended with pslverr", item.line,
+                     item.kind == APB_READ ? "read of" : "write to", item.addr));
+    if (item.kind == APB_READ && !error && ((rdata ^ item.data) & item.mask) != '0)
+      fail($sformatf("line %0d: read of %03h gave %08h, expected %08h under mask %08h",
+                     item.line, item.addr, rdata, item.data, item.mask));
+  endtask
+
   task automatic run_apb(apb_item_t item);
     logic [31:0] rdata;
     logic error;
     case (item.kind)
       CORE_RESET: check_core_release(item.count);
       APB_RESET: reset_during_access(item);
+      APB_HOLD: reset_held_access(item);
       default: begin
         if (item.window == 1)
           drain_start = longint'(cycle);
@@ -1081,15 +1148,7 @@ module ifd_tb;
         apb_complete(rdata, error);
         if (item.window == 1)
           drain_pready = apb_done_cycle;
-        if (item.kind == APB_WRITE_ERROR && !error)
-          fail($sformatf("line %0d: write of %08h to %03h ended without pslverr", item.line,
-                         item.data, item.addr));
-        if (item.kind != APB_WRITE_ERROR && error)
-          fail($sformatf("line %0d: %s %03h ended with pslverr", item.line,
-                         item.kind == APB_READ ? "read of" : "write to", item.addr));
-        if (item.kind == APB_READ && !error && ((rdata ^ item.data) & item.mask) != '0)
-          fail($sformatf("line %0d: read of %03h gave %08h, expected %08h under mask %08h",
-                         item.line, item.addr, rdata, item.data, item.mask));
+        check_response(item, rdata, error);
       end
     endcase
   endtask
