@@ -62,6 +62,17 @@ into a queue that a second process works through concurrently, in order.
        as the slave does when it was idle at the setup phase, and stops with
        an error on a cut write that follows another access closely and
        would change a register.
+   * - ``H n``
+     - Queue an APB reset that the master holds through: start the next
+       queued access, assert ``presetn`` two ``pclk`` cycles into it for n
+       ``pclk`` cycles while ``psel``, ``penable``, ``paddr``, ``pwrite``
+       and ``pwdata`` stay as they are, then wait for ``pready``. The access
+       is checked as its own command gives (``W``, ``X`` or ``Q``).
+       ``pready`` must stay low while ``presetn`` is low, and the APB wait
+       limit is counted from the rise of ``presetn``. The model performs the
+       access twice when the slave was idle at the setup phase, and stops
+       with an error on a held write that follows another access closely
+       and would change a register, since that one may act once or twice.
    * - ``S``
      - Wait until the APB queue is empty.
    * - ``T m g``
@@ -167,6 +178,66 @@ Each check was seen to fail on a scratch copy of the case files:
   completed, so the phase now resumes after 64 idle cycles.
 - The same stream resumed after one idle cycle fails with "may come before
   the accesses after presetn".
+
+APB reset during a held access
+------------------------------
+
+The interface guide (Requests that meet) lets a master hold an access
+through ``presetn``. The slave answers it once the interface has
+resynchronized and performs it then, a second time if it had already
+passed it to the core at the second ``pclk`` edge of the access. The
+``resets`` test reaches this case after its table-copy phase, with two
+``H`` commands:
+
+- A TABLE_COMMIT begins with the slave idle, so it has reached the core
+  before ``presetn`` falls for 10 ``pclk`` cycles. The classifier is idle,
+  so each performance makes a copy at once, and GENERATION must step by
+  two, from 2 to 4.
+- A read of GENERATION follows at once under the shortest pulse, one
+  ``pclk`` cycle, and must return 4. A read of STATUS (bit 1 low) and
+  another of GENERATION follow without a reset.
+
+Of the CONTROL bits only TABLE_COMMIT shows a second action at the ports,
+because a second COMMIT copies the same staged values and a second DUMP
+request while one is pending gives one dump. To add a held access to
+another test, call ``case.apb_reset(n, held=True)`` in the generator
+before the access.
+
+On the RTL both held accesses were answered 11 ``pclk`` cycles after
+``presetn`` rose, and ``make bench THREADS=2`` passed in 9 min 44 s with
+lines and branches at 99.5% and 97.5%, 30 of 30 mutants and 17 of 20 in
+control logic caught, and the same three survivors. The bench was also
+run with ``signoff run signoff/ifd.toml --only design,bench`` on two
+scratch copies of the repository in which only ``rtl/ifd_apb.sv`` was
+changed. On both copies every other test passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - RTL
+     - ``resets``
+     - Errors
+   * - RTL at the freeze
+     - PASS
+     -
+   * - The slave answers an access held at reset entry without a second
+       request
+     - FAIL
+     - "line 177: read of 038 gave 00000000, expected 00000004" (the
+       answer carries no data), then "line 179: read of 038 gave 00000003,
+       expected 00000004"
+   * - The slave clears its access flag at reset entry, so a held access
+       is dropped
+     - FAIL
+     - "APB access to 004 has waited 40 pclk cycles for pready", the same
+       for the read, then "line 179: read of 038 gave 00000003, expected
+       00000004"
+
+The first copy also failed the read of ID after the test-mode ``A 2``,
+because in test mode its flag caught the abandoned access too. The check
+that ``pready`` stays low while ``presetn`` is low was not seen to fail,
+since neither copy answers during the reset.
 
 Mutant survivors
 ----------------
