@@ -204,9 +204,13 @@ another test, call ``case.apb_reset(n, held=True)`` in the generator
 before the access.
 
 On the RTL both held accesses were answered 11 ``pclk`` cycles after
-``presetn`` rose, and ``make bench THREADS=2`` passed in 9 min 44 s with
-lines and branches at 99.5% and 97.5%, 30 of 30 mutants and 17 of 20 in
-control logic caught, and the same three survivors. The bench was also
+``presetn`` rose. In run bench-held (``make bench THREADS=2`` at commit
+b6e993a, 9 min 44 s) the bench passed with lines and branches at 99.5%
+and 97.5%, 30 of 30 mutants and 17 of 20 in control logic caught, and
+the same three survivors. The testbench's two reset tasks then share
+their start, and the bench passed again (run bench-held2, ``--only
+lock,design,bench``, 59 s), as the copy whose slave answers without a
+second request failed again at line 177. The bench was also
 run with ``signoff run signoff/ifd.toml --only design,bench`` on two
 scratch copies of the repository in which only ``rtl/ifd_apb.sv`` was
 changed. On both copies every other test passed.

@@ -1050,23 +1050,35 @@ module ifd_tb;
     read_id(1'b0, "after the memory clear");
   endtask
 
-  // Abandon an access with an APB reset, then access in the first cycle after it
-  task automatic reset_during_access(apb_item_t reset_item);
-    apb_item_t item;
+  // Start the next queued access and assert presetn after its second pclk edge, when the
+  // slave has passed the access on
+  task automatic start_reset_access(apb_item_t reset_item, string role, output apb_item_t item,
+                                    output bit found);
     while (apb_queue.size() == 0)
       @(negedge pclk);
     item = apb_queue.pop_front();
-    if (item.kind inside {APB_RESET, APB_HOLD, CORE_RESET}) begin
-      fail($sformatf("line %0d: APB reset without an access to abandon", reset_item.line));
+    found = !(item.kind inside {APB_RESET, APB_HOLD, CORE_RESET});
+    if (!found) begin
+      fail($sformatf("line %0d: APB reset without an access to %s", reset_item.line, role));
       return;
     end
-    say($sformatf("cycle %0d: line %0d: APB reset for %0d pclk cycles during the access to %03h",
-                  cycle, reset_item.line, reset_item.count, item.addr));
+    say($sformatf("cycle %0d: line %0d: APB reset for %0d pclk cycles, access to %03h %s",
+                  cycle, reset_item.line, reset_item.count, item.addr,
+                  role == "hold" ? "held" : "abandoned"));
     apb_setup(item.addr, item.kind != APB_READ, item.data);
     @(negedge pclk);
     penable = 1'b1;
     @(negedge pclk);
     presetn = 1'b0;
+  endtask
+
+  // Abandon an access with an APB reset, then access in the first cycle after it
+  task automatic reset_during_access(apb_item_t reset_item);
+    apb_item_t item;
+    bit found;
+    start_reset_access(reset_item, "abandon", item, found);
+    if (!found)
+      return;
     psel = 1'b0;
     penable = 1'b0;
     repeat (reset_item.count)
@@ -1088,22 +1100,10 @@ module ifd_tb;
     int waited;
     bit answered;
     bit early = 1'b0;
-    while (apb_queue.size() == 0)
-      @(negedge pclk);
-    item = apb_queue.pop_front();
-    if (item.kind inside {APB_RESET, APB_HOLD, CORE_RESET}) begin
-      fail($sformatf("line %0d: APB reset without an access to hold", reset_item.line));
+    bit found;
+    start_reset_access(reset_item, "hold", item, found);
+    if (!found)
       return;
-    end
-    say($sformatf("cycle %0d: line %0d: APB reset for %0d pclk cycles, access to %03h held",
-                  cycle, reset_item.line, reset_item.count, item.addr));
-
-    // Drop presetn after the second pclk edge, when the slave has passed the access on
-    apb_setup(item.addr, item.kind != APB_READ, item.data);
-    @(negedge pclk);
-    penable = 1'b1;
-    @(negedge pclk);
-    presetn = 1'b0;
     repeat (reset_item.count) begin
       @(posedge pclk);
       early |= pready;
