@@ -11,16 +11,24 @@ and time it is in :doc:`integration`; ports and registers are in
 Commit and run
 --------------
 
-The release commit is f7d2cc0, which holds run main-10's views. The
-release is one ``make signoff THREADS=14 SIGNOFF_FLAGS="--record
---release"`` from a clean clone of it, beside the locked limits: run
-rel-2, started at 00:23 on the day after main-10's start, which had not
-ended when these notes were written. Its databases equal main-10's by
-``cmp`` through detailed route. Run rel-1 of commit 02a526c, the first such
-run, parted from run main-9 at the clock-tree stage, where the mirroring
-step turned two hold buffers differently, and was stopped unfinished.
-Commit 3477125 took that step out of the flow, and commit 8404b77 routes
-each ECO pass from the guides.
+Run rel-2 built the release from a clean clone of commit f7d2cc0, which
+holds run main-10's views, with ``make signoff THREADS=14`` beside the
+locked limits. Every database and view came out as main-10's (DEF of the
+routed databases, netlist, SDC and the committed abstract and timing
+models equal by ``cmp``, the GDS equal apart from time stamps). Its
+sign-off step was given ``--record --release``, which signoff refuses,
+because a release judges the figures against ``runs/signoff.csv``, and at
+f7d2cc0 that file still held main-9's figures. The release commit is
+therefore the first commit after f7d2cc0 that holds main-10's record and
+these notes. Its flow, RTL, constraints, limits and views equal
+f7d2cc0's, so rel-2's checkout was moved to it and ``make signoff
+THREADS=14 SIGNOFF_FLAGS=--release`` was run there on rel-2's build,
+where make found every layout stage up to date.
+
+Run rel-1 of commit 02a526c, the first such run, parted from run main-9
+at the clock-tree stage, where the mirroring step turned two hold buffers
+differently, and was stopped unfinished. Commit 3477125 took that step
+out of the flow, and commit 8404b77 routes each ECO pass from the guides.
 
 Sign-off verdict
 ----------------

@@ -296,7 +296,7 @@ records named in the last column give the cause and the fix.
      - :doc:`signoff_main10`
    * - rel-2
      - f7d2cc0
-     - ``make signoff`` with ``--release`` from a clean clone at 14 threads: every database through detailed route equal to main-10's, ECO pass 1 with equal DEF (not ended when recorded)
+     - ``make signoff`` from a clean clone at 14 threads: every database and view as main-10's (DEF equal, views equal to the committed ones); its sign-off step with ``--record --release`` refused by signoff, then rerun at the release commit with ``--release`` (verdict in the record)
      - n/a
      - n/a
      - n/a

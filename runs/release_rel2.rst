@@ -3,7 +3,9 @@ Release run of commit f7d2cc0 (rel-2)
 
 Run rel-2 is ``make signoff THREADS=14 SIGNOFF_FLAGS="--record
 --release"`` from a clean clone of commit f7d2cc0, placed beside the
-locked limits, with the build folder empty. The commit holds run
+locked limits, with the build folder empty. A session end stopped it in
+the ECO's second route, and the same command resumed it at 05:12 on the
+next day from the ECO's second pass. The commit holds run
 main-10's abstract and timing models under ``views/``, so the release's
 ``[[rebuilt]]`` items compare the views that rel-2 builds with main-10's.
 Its flow equals main-10's except that every ECO pass routes from the
@@ -60,6 +62,72 @@ through two stopped attempts, whose DRT-1231 nets it dropped first, while
 rel-2 drops every wire in one pass, so the two databases hold the same
 wires in a different internal order. ``write_def`` of each ``5_3_eco.odb``
 (one OpenROAD session each) gave two DEF files of 89,424,809 bytes that
-``cmp`` finds equal, so placement and routing are the same. Later stages, the views and the release
-sign-off had not ended when this record was written; it is completed when
-the run ends.
+``cmp`` finds equal, so placement and routing are the same.
+
+Second ECO pass, final database and views
+-----------------------------------------
+
+The resumed run repeated the second pass's sessions (setup +5.7 ps, hold
++8.3 ps to +11.1 ps, the shift session +16.8 ps, as before) and routed
+from the guides in 4,256 s with 0 violations (peak 27.8 GB). The later
+databases and views, against main-10's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written
+     - Against main-10
+   * - ``5_4_eco.odb``
+     - 06:38
+     - same size, bytes differ; DEF written from each equal
+   * - ``6_final.odb``
+     - 06:39
+     - bytes differ as in the ECO databases
+   * - ``6_final.gds``
+     - 06:40
+     - equal apart from the time stamps of the library and of its 147
+       cells (every other GDS record equal)
+   * - ``views/ifd.v``, ``ifd_func.sdc``, ``ifd_shift.sdc``
+     - 06:48
+     - equal
+   * - ``views/ifd_slow.spef``, ``ifd_fast.spef``
+     - 06:41
+     - equal apart from the date line
+   * - ``views/ifd.lef``, ``ifd_slow.lib``, ``ifd_fast.lib``
+     - 06:48 to 06:50
+     - equal, and equal to the committed views
+   * - ``readback/block_slow.tcl``, ``block_fast.tcl``
+     - 06:54, 06:56
+     - equal; the read-back logs differ only in paths and times
+
+The read-back passed at both corners, the clock report passed (port
+registers +30.2 ps at SS), the scan shift passed with and without the
+3 ns clock lag, the four-state check passed (121 of 121 clock gates) and
+the wrap test passed (35,668,222 cycles, 324 s).
+
+Sign-off step refused
+---------------------
+
+The last step, ``signoff run signoff/ifd.toml -j 14 --record --release``,
+ran no check:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release judges the run's figures against ``runs/signoff.csv`` and so
+cannot write it. The release command is therefore ``make signoff
+THREADS=14 SIGNOFF_FLAGS=--release``. At commit f7d2cc0 that file still
+held main-9's figures, whose wire length (386,566 um) lies 2.5% from
+main-10's (396,380 um), beyond the 2% that the record allows. Run
+main-10s wrote main-10's figures into it at f7d2cc0, and they were
+committed after it. The release commit is therefore the later commit
+that holds them, whose flow, RTL, constraints, limits and committed views
+equal f7d2cc0's (``git diff`` between the two touches only the
+documents, run records, the record file, the reference model, the
+testbench and its case files). Rel-2's checkout was moved to it, and
+``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` was run there on
+rel-2's build. Make found every layout stage up to date, since no input of
+one changed, and reran the views, read-back, clock report, scan shift,
+four-state check, wrap test and sign-off.

@@ -33,9 +33,18 @@ build, `signoff run --release` (runs relcheck and relcheck2) failed one
 item, `rtl:random`, which passes without `--release` on the same netlist;
 it is listed in `signoff/pending` as a `tool:` row (see
 [runs/release_trial.rst](runs/release_trial.rst)). The release run, rel-2,
-a clean clone of commit f7d2cc0 built with `make signoff THREADS=14
-SIGNOFF_FLAGS="--record --release"`, was started at 00:23 and had not
-ended when this was written.
+`make signoff THREADS=14` from a clean clone of commit f7d2cc0, built
+every database and view as main-10 did (DEF, netlists, SDC and the
+committed abstract and timing models equal; see
+[runs/release_rel2.rst](runs/release_rel2.rst)), and its read-back, clock
+report, scan shift, four-state and wrap checks passed. Its sign-off step
+ran nothing, because signoff refuses `--record` with `--release`, and at
+f7d2cc0 the record still held main-9's figures. The release commit is
+therefore the first commit after f7d2cc0 that holds main-10's record and
+this paragraph. Its flow, RTL, constraints, limits and views equal
+f7d2cc0's, and rel-2's checkout was moved to it for `make signoff
+THREADS=14 SIGNOFF_FLAGS=--release`, whose verdict is in the run's
+record.
 
 ![Routed layout](doc/images/ifd_routed.png)
 
@@ -181,10 +190,10 @@ folder outside the checkout if you want the results to survive it.
   fails (an open item fails at `--release`). Run rel-1, the first
   clean-clone release run (commit 02a526c), parted from main-9 at the
   clock-tree stage and was stopped unfinished. Run rel-2, a clean clone of
-  commit f7d2cc0, which holds main-10's views, built at fourteen threads
-  with `--release`, had not ended when this was written; its `[[rebuilt]]`
-  items show whether every stage repeats, and its `rtl:random` item whether
-  the `tool:` row still stands.
+  commit f7d2cc0 built at fourteen threads, repeated main-10 to the views,
+  and its sign-off at `--release` runs at the release commit (see the
+  summary above); its `rtl:random` item shows whether the `tool:` row
+  still stands.
 - **Flow repeatability.** Run rel-1 did not repeat main-9: their
   synthesis, floorplan and placement databases are byte-equal, but at the
   clock-tree stage `optimize_mirroring` turned two hold buffers,
@@ -200,9 +209,10 @@ folder outside the checkout if you want the results to survive it.
   and detailed route too (`5_2_route.odb` byte-equal), and its ECO's
   first pass gives the same placement and routes (DEF files equal; the
   databases differ only in internal order, since main-10 dropped the
-  wires in another order). The ECO's second pass and the final stage were
-  built once only (main-10), so their repeat rests on rel-2, whose
-  `[[rebuilt]]` items compare its views with main-10's, now committed. Main-10's first ECO
+  wires in another order). Its second ECO pass gives equal DEF too, its
+  GDS differs from main-10's only in time stamps, and every view equals
+  main-10's (the committed abstract and timing models by `cmp`), so the
+  flow repeats to the hand-off at a fixed thread count. Main-10's first ECO
   pass was routed by the earlier script's third attempt, which drops the
   same wires as the current script in another order.
 - **Earlier stages' port references.** The clock-tree, shift-hold and
