@@ -131,3 +131,11 @@ testbench and its case files). Rel-2's checkout was moved to it, and
 rel-2's build. Make found every layout stage up to date, since no input of
 one changed, and reran the views, read-back, clock report, scan shift,
 four-state check, wrap test and sign-off.
+
+The check that no stage would rerun was ``make -n signoff``, whose dry run
+of ``make gds check-layout`` printed only the layout check. Because the
+target's recipe is one shell line that holds ``$(MAKE)``, make ran that
+line, so the dry run started ``signoff run --release`` for real. It was
+stopped after four checks (lock, rebuilt 3 of 3, size, and antenna N/A),
+and its folder was emptied by the run that followed, so it gives no
+figure.
