@@ -19,9 +19,10 @@ models equal by ``cmp``, the GDS equal apart from time stamps). Its
 sign-off step was given ``--record --release``, which signoff refuses,
 because a release judges the figures against ``runs/signoff.csv``, and at
 f7d2cc0 that file still held main-9's figures. The release commit is
-therefore the first commit after f7d2cc0 that holds main-10's record and
-these notes. Its flow, RTL, constraints, limits and views equal
-f7d2cc0's, so rel-2's checkout was moved to it and ``make signoff
+therefore 97f1b39, the first commit after f7d2cc0 that holds main-10's
+record. Its flow, RTL, constraints, limits and views equal
+f7d2cc0's (the two differ in documents, run records, the record file and
+the testbench's held-access test with its model and case), so rel-2's checkout was moved to it and ``make signoff
 THREADS=14 SIGNOFF_FLAGS=--release`` was run there on rel-2's build,
 where make found every layout stage up to date.
 
@@ -33,28 +34,32 @@ out of the flow, and commit 8404b77 routes each ECO pass from the guides.
 Sign-off verdict
 ----------------
 
-Run main-9, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
-clone of commit 0d1ad52, gave SIGNOFF PASS (see *Clean clone at one
-commit, with the shift-hold session in the ECO (main-9)*). Run main-10 of
-the current flow (see *Clean clone without the mirroring step (main-10)*)
-gave SIGNOFF FAIL on ``rebuilt`` alone, because its clone held main-9's
-views; every other check passed, and its views are the committed ones.
-``signoff run`` at commit f7d2cc0 on main-10's build (run main-10s) then
-gave SIGNOFF PASS with 30 checks passed, ``rebuilt`` among them.
+``signoff run signoff/ifd.toml --release`` on rel-2's build at commit
+97f1b39 gave **SIGNOFF PASS**, 31 checks passed, with frozen, antenna and
+levels not applicable. Among them ``rebuilt`` (the committed abstract and
+both timing models equal the views that rel-2 built), ``faults`` (all
+seven planted faults caught, two of them only at a release), ``record``
+(16 of 16 figures within 2% of the committed record) and ``rtl`` (all 164
+outputs proved equal to the RTL, 0 differences in 64 random runs).
+**Release 1.0 is signed off.** Every sign-off item reads as in run
+main-10 apart from paths and the RTL simulation time.
 
+.. code-block:: text
 
-At the release bars the same database fails one item. ``signoff run
---release`` on main-9's build (run relcheck, see *Release bars on the
-signed-off database (relcheck, rtl-plain)*) passed 30 checks, among them
-``rebuilt`` (the committed views equal main-9's) and every planted fault,
-and failed ``rtl:random``: against a second, optimised reading of the RTL
-that only a release makes, 13 output differences in the random runs, the
-five that it names on ``evt_tdata[5]`` to ``evt_tdata[9]`` in cycle 0,
-while the same run proves all 164 outputs equal. Without ``--release`` the
-check gives 0 differences on the same netlist. The item is listed in
-``signoff/pending`` with a ``tool:`` reason, and with it open the release
-verdict cannot be SIGNOFF PASS. **Release 1.0 is therefore not signed off
-at the release bars.**
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 584 s
+   PASS  rtl          7 of 7 items passed, 1238 s
+           note: nothing fails under the pending row ifd:rtl:random in signoff 1.6d: remove the row if its fault is mended
+   PASS  faults       7 of 7 items passed, 980 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ifd: 31 passed; not applicable: frozen, antenna, levels
+
+Earlier release runs of the same signoff version on main-9's build (runs
+relcheck and relcheck2, see *Release bars on the signed-off database
+(relcheck, rtl-plain)*) had failed ``rtl:random`` alone, against a second,
+optimised reading of the RTL. That item was pending as a ``tool:`` row
+when the release ran, and the row was taken out afterwards, since nothing
+failed under it.
 
 Hand-off list
 -------------
@@ -119,8 +124,9 @@ Known limits
 Each limit is also listed in the README's Open items, with what was run
 and what wasn't.
 
-- **Release bars.** ``rtl:random`` fails only at ``--release`` (see Sign-off
-  verdict); the eight unnamed differences of run relcheck were not seen.
+- **Release bars' RTL reading.** Why runs relcheck and relcheck2 read the
+  RTL otherwise than rel-2 at the release bars was not found (see Sign-off
+  verdict).
 
 - **SRAM views.** The fakeram views are typical only and are derated by
   10% at SS and FF. Every timing figure through an SRAM, the SRAM power

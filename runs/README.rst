@@ -295,14 +295,14 @@ records named in the last column give the cause and the fix.
      - 76,854
      - :doc:`signoff_main10`
    * - rel-2
-     - f7d2cc0
-     - ``make signoff`` from a clean clone at 14 threads: every database and view as main-10's (DEF equal, views equal to the committed ones); its sign-off step with ``--record --release`` refused by signoff, then rerun at the release commit with ``--release`` (verdict in the record)
-     - n/a
-     - n/a
-     - n/a
+     - f7d2cc0, 97f1b39
+     - ``make signoff`` from a clean clone of f7d2cc0 at 14 threads, every database and view as main-10's; its sign-off step, refused with ``--record --release``, rerun at the release commit 97f1b39 with ``--release``: SIGNOFF PASS, 31 checks passed
+     - +2.2 (sign-off)
      - 0
-     - n/a
-     - n/a
+     - +8.9 (sign-off, FF, func and shift)
+     - 0
+     - 0
+     - 76,854
      - :doc:`release_rel2`
    * - main-10b
      - 3477125

@@ -139,3 +139,50 @@ line, so the dry run started ``signoff run --release`` for real. It was
 stopped after four checks (lock, rebuilt 3 of 3, size, and antenna N/A),
 and its folder was emptied by the run that followed, so it gives no
 figure.
+
+Release sign-off at 97f1b39
+---------------------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in rel-2's checkout at
+97f1b39 ran from 08:06 to 09:17. The views it rebuilt equal main-10's and
+the committed ones again, the read-back passed at SS and FF, the clock
+report gave the same port-register figures (+30.2 ps at SS, +24.1 ps at
+TT, +21.8 ps at FF) and clock pin slew (45.9 ps), both scan shift runs
+passed 8 of 8 chains, the four-state check 121 of 121 clock gates and 233
+control signals, and the wrap test passed. The sign-off:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 413 s
+   PASS  lvs          7 of 7 items passed, 553 s
+   PASS  slack        36 of 36 items passed, 584 s
+   PASS  ir           2 of 2 items passed, 1028 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  rtl          7 of 7 items passed, 1238 s
+           note: nothing fails under the pending row ifd:rtl:random in signoff 1.6d: remove the row if its fault is mended
+   PASS  faults       7 of 7 items passed, 980 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=10376 wire_length_um=3.9638e+05 power_mw=44.795 ... setup_slack_ns=0.002154 hold_slack_ns=0.008921 ...
+   SIGNOFF PASS ifd: 31 passed; not applicable: frozen, antenna, levels
+
+Every other check passed too (lock, size, structure, design, crossings,
+coverage, equiv, placement, grid, gatesim, macros, electrical, parasitics,
+corners, power, exceptions, constrained, clocks, sdc, routing, goals).
+Read item by item, rel-2's ``report.json`` equals main-10's apart from
+paths, the RTL simulation time (2.5 s against 3.1 s), the two planted
+faults that only a release runs, and ``record``, which main-10's own run
+did not judge.
+
+The ``rtl`` item ``random`` gave 0 differences in 64 random runs of
+20,000 cycles, with 272 of 32,767 compare points resting on them, the
+same count as the check without ``--release``. Runs relcheck and
+relcheck2 of the same signoff version had read the RTL a second time,
+optimised, with 10,346 registers, and failed the item there. What made
+those runs take the optimised reading was not found. The ``tool:`` row
+was removed after the release, since nothing failed under it.
+
+The held-access test that the bench runs at 97f1b39 (the ``resets``
+case) came after f7d2cc0, so the release's bench has it and main-10's
+had not. Coverage and mutant figures are the same as main-10's.

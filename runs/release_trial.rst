@@ -138,6 +138,10 @@ beside runs main-10 and main-10b:
 The same 13 differences as in relcheck, now reported under the open row.
 The row stays, and the release bars still fail on it alone.
 
+The release run rel-2 later passed the item with the same signoff version
+(0 differences, 32,767 compare points as in the plain check), and the row
+was taken out (see *Release run of commit f7d2cc0 (rel-2)*).
+
 Mirroring taken out of the flow (runs main-10 and main-10b)
 -----------------------------------------------------------
 

@@ -16,35 +16,21 @@ and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
 and their known limits in the release notes,
 [doc/release.rst](doc/release.rst).
 
-**The block is signed off at commit 0d1ad52** by run main-9 (see
-[runs/signoff_main9.rst](runs/signoff_main9.rst)). The current flow,
-which leaves out the mirroring step (commit 3477125) and routes each ECO
-pass from the guides (commit 8404b77), was run in full as main-10 at
-fourteen threads (see [runs/signoff_main10.rst](runs/signoff_main10.rst)).
-Its own `signoff run` gave SIGNOFF FAIL on `rebuilt` alone, because its
-clone still held main-9's views, and every other check passed. Its views
-are now the committed ones (commit f7d2cc0), and `signoff
-run` at that commit on main-10's build (run main-10s, 01:15 to 02:27, 4
-jobs) gave **SIGNOFF PASS**, 30 checks passed, so main-10's database is
-signed off with the views that it built. The figures below are main-10's.
-
-**Release 1.0 is not signed off at the release bars.** On main-9's own
-build, `signoff run --release` (runs relcheck and relcheck2) failed one
-item, `rtl:random`, which passes without `--release` on the same netlist;
-it is listed in `signoff/pending` as a `tool:` row (see
-[runs/release_trial.rst](runs/release_trial.rst)). The release run, rel-2,
-`make signoff THREADS=14` from a clean clone of commit f7d2cc0, built
-every database and view as main-10 did (DEF, netlists, SDC and the
-committed abstract and timing models equal; see
-[runs/release_rel2.rst](runs/release_rel2.rst)), and its read-back, clock
-report, scan shift, four-state and wrap checks passed. Its sign-off step
-ran nothing, because signoff refuses `--record` with `--release`, and at
-f7d2cc0 the record still held main-9's figures. The release commit is
-therefore the first commit after f7d2cc0 that holds main-10's record and
-this paragraph. Its flow, RTL, constraints, limits and views equal
-f7d2cc0's, and rel-2's checkout was moved to it for `make signoff
-THREADS=14 SIGNOFF_FLAGS=--release`, whose verdict is in the run's
-record.
+**Release 1.0 is signed off at the release bars at commit 97f1b39.**
+The release run, rel-2, built the block with `make signoff THREADS=14`
+from a clean clone of commit f7d2cc0, beside the locked limits, and every
+database and view came out as run main-10's (DEF of the routed databases,
+netlist, SDC and the committed abstract and timing models equal). Its
+sign-off step then ran at commit 97f1b39, whose flow, RTL, constraints,
+limits and views equal f7d2cc0's and whose record holds main-10's
+figures, and `signoff run signoff/ifd.toml --release` gave **SIGNOFF
+PASS**, 31 checks passed (see
+[runs/release_rel2.rst](runs/release_rel2.rst)). The `rtl:random` item,
+which had failed only at `--release` in earlier runs of the same signoff
+version and was listed as pending, passed there with 0 differences, so
+its pending row was taken out after the release. The current flow leaves
+out the mirroring step (commit 3477125) and routes each ECO pass from the
+guides (commit 8404b77). The figures below are rel-2's.
 
 ![Routed layout](doc/images/ifd_routed.png)
 
@@ -55,45 +41,47 @@ south edge.
 
 ## Targets and results
 
-Figures are from run main-10: `make signoff THREADS=14
-SIGNOFF_FLAGS=--record` from a clean clone of commit 3477125, resumed at
-commit 8404b77 for its ECO's second pass (see
-[runs/signoff_main10.rst](runs/signoff_main10.rst)), with the sign-off
-figures of its first `signoff run`, unless the row names another run.
-Timing through the SRAMs rests on their typical-only views and is an
-estimate.
+Figures are from the release run rel-2: `make signoff THREADS=14` from a
+clean clone of commit f7d2cc0, whose sign-off step ran with `--release`
+at the release commit 97f1b39 (see
+[runs/release_rel2.rst](runs/release_rel2.rst)). Every sign-off item of
+rel-2 reads as run main-10's (see
+[runs/signoff_main10.rst](runs/signoff_main10.rst)) apart from paths and
+the RTL simulation time, so the figures are main-10's too. Timing through
+the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | main-10, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | main-10 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +2.2 ps (func); +160.5 ps at TT, +216.2 ps at FF | met | main-10 |
-| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF (func) | met | main-10 |
-| Hold in scan shift | 0 ps | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF | met | main-10 |
-| Port registers against the mean arrival | 44.4 ps | 30.2 ps at SS (`scan_out[2]`), 24.1 ps at TT, 21.8 ps at FF | met | main-10, `make clock-report` |
-| Clock pin slew at TT | 60 ps | 45.9 ps, 0 of 10,249 pins over | met | main-10 |
-| Data slew | 320 ps | 271.9 ps at SS, 203.5 ps at FF | met | main-10 |
-| Routing rules | 0 markers | 0 | met | main-10 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | main-10 |
-| Static IR drop per rail | 3% | 2.33% (16.3 mV) on VDD, 1.53% (10.7 mV) on VSS, at 44.8 mW on the `workload` run | met | main-10 |
-| SLVT share | 25% | 0.4% (311 of 76,854 cells) | met | main-10 final stage |
-| Fence density (register file and lane) | 70% | 62.6% after the ECO (10,594 members) | met | main-10 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | main-10, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | main-10 (floorplan byte-equal to main-9's) |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,854 final | met | synthesis sweep, main-10 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | main-10 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | main-10 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | main-10, `make fourstate` |
-| Committed views rebuilt | equal | main-9's views against main-10's build: 0 of 3 equal (LEF differs, 1,025 and 1,066 Liberty entries); main-10's own views, committed: 3 of 3, a comparison with themselves | met in main-10s; a second build's repeat is pending in rel-2 | main-10, main-10s |
-| Release bars (`signoff run --release`) | nothing open | FAIL on `rtl:random` alone (13 differences, the five named in cycle 0, against the release's optimised RTL reading; 0 without `--release`); 30 checks passed, rebuilt 3 of 3 | pending, tool: see `signoff/pending` | relcheck on main-9's build, commit 02a526c; the same again in relcheck2 (commit 3477125) |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | rel-2, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | rel-2 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +2.2 ps (func); +160.5 ps at TT, +216.2 ps at FF | met | rel-2 |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF (func) | met | rel-2 |
+| Hold in scan shift | 0 ps | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF | met | rel-2 |
+| Port registers against the mean arrival | 44.4 ps | 30.2 ps at SS (`scan_out[2]`), 24.1 ps at TT, 21.8 ps at FF | met | rel-2, `make clock-report` |
+| Clock pin slew at TT | 60 ps | 45.9 ps, 0 of 10,249 pins over | met | rel-2 |
+| Data slew | 320 ps | 271.9 ps at SS, 203.5 ps at FF | met | rel-2 |
+| Routing rules | 0 markers | 0 | met | rel-2 |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | rel-2 |
+| Static IR drop per rail | 3% | 2.33% (16.3 mV) on VDD, 1.53% (10.7 mV) on VSS, at 44.8 mW on the `workload` run | met | rel-2 |
+| SLVT share | 25% | 0.4% (311 of 76,854 cells) | met | rel-2 final stage |
+| Fence density (register file and lane) | 70% | 62.6% after the ECO (10,594 members) | met | rel-2 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | rel-2, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | rel-2 (floorplan byte-equal to main-9's) |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,854 final | met | synthesis sweep, rel-2 |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | rel-2 |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | rel-2 |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | rel-2, `make fourstate` |
+| Committed views rebuilt | equal | 3 of 3 equal: the abstract and both timing models that rel-2 built from a clean clone equal the committed ones, main-10's | met | rel-2 |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 31 checks passed; `rtl` 7 of 7 with every output proved and 0 differences in the random runs, all 7 planted faults caught, record 16 of 16 | met | rel-2, commit 97f1b39 |
 
-Main-10's first `signoff run` gave SIGNOFF FAIL with 29 checks passed,
-`rebuilt` failed, and frozen, antenna, levels and record not applicable.
-Run main-10s, `signoff run --record` at commit f7d2cc0 on the same build,
-gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
-Its clock report, the views' read-back at SS and FF, both scan shift runs
-and the four-state simulation passed. Setup at SS came out 4.6 ps below
-main-9's and FF hold 1.9 ps below; both stay within their limits.
+Rel-2's sign-off gave SIGNOFF PASS with 31 checks passed and frozen,
+antenna and levels not applicable. Its clock report, the views' read-back
+at SS and FF, both scan shift runs, the four-state simulation and the wrap
+test passed. Main-10's own `signoff run` had failed `rebuilt` alone,
+because its clone held main-9's views, and run main-10s then passed at
+commit f7d2cc0 with main-10's views and wrote `runs/signoff.csv`. Setup at
+SS came out 4.6 ps below main-9's and FF hold 1.9 ps below; both stay
+within their limits.
 
 ## RTL freeze
 
@@ -168,32 +156,27 @@ folder outside the checkout if you want the results to survive it.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings, pin order and the project's stage scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, limits and pending items |
+| `signoff/` | the sign-off configuration and limits |
 | `views/` | the committed hand-off views (abstract LEF, Liberty at SS and FF), generated by `make views` |
 | `doc/` | specification, interface, floorplan, scan, verification, design review, integration |
 | `runs/` | the run table and records of the runs that decided something |
 
 ## Open items
 
-- **Release 1.0.** `signoff run signoff/ifd.toml --release` on main-9's
-  build (run relcheck, commit 02a526c, and again as relcheck2 from commit
-  3477125, both signoff 1.6d) failed `rtl:random` alone: with `--release`
-  the check compares the netlist with a second, optimised reading of the
-  RTL and reports 13 differences, the five it names on `evt_tdata[5]` to
-  `evt_tdata[9]` in cycle 0, while the same run proves all 164 outputs
-  equal. The same check without `--release` on the same netlist gives 0
-  differences (run rtl-plain). The difference is read as start state of
-  registers that the optimised reading merged or dropped, which the check
-  says it does not judge; the eight unnamed differences were not seen. The
-  row in `signoff/pending` starts with `tool:`, the plain `rtl` check
-  stands in, and no own check replaces it. While the row stands a release
-  fails (an open item fails at `--release`). Run rel-1, the first
-  clean-clone release run (commit 02a526c), parted from main-9 at the
-  clock-tree stage and was stopped unfinished. Run rel-2, a clean clone of
-  commit f7d2cc0 built at fourteen threads, repeated main-10 to the views,
-  and its sign-off at `--release` runs at the release commit (see the
-  summary above); its `rtl:random` item shows whether the `tool:` row
-  still stands.
+- **Release bars' RTL reading.** Runs relcheck and relcheck2 (signoff
+  1.6d, `--release` on main-9's build) failed `rtl:random` alone: their
+  release compared the netlist with a second, optimised reading of the RTL
+  (10,346 registers) and reported 13 differences, the five that it named
+  on `evt_tdata[5]` to `evt_tdata[9]` in cycle 0, while every output was
+  proved equal. The item was listed in `signoff/pending` as a `tool:` row.
+  In rel-2, with the same signoff version, the release compared 32,767
+  points as the plain check does and found 0 differences, and signoff
+  noted that nothing failed under the row, so the row was taken out after
+  the release (see [runs/release_rel2.rst](runs/release_rel2.rst)). Why
+  the earlier release runs read the RTL otherwise was not found, and the
+  eight differences that they did not name were never seen. Run rel-1, the
+  first clean-clone release run (commit 02a526c), parted from main-9 at
+  the clock-tree stage and was stopped unfinished.
 - **Flow repeatability.** Run rel-1 did not repeat main-9: their
   synthesis, floorplan and placement databases are byte-equal, but at the
   clock-tree stage `optimize_mirroring` turned two hold buffers,
