@@ -13,8 +13,12 @@ clean clone of commit 3477125 at fourteen threads, resumed at commit
 (see *Clean clone without the mirroring step (main-10)*). Its views are
 the ones committed. ``signoff run`` on that database with
 those views committed (run main-10s) gave SIGNOFF PASS, with setup and
-hold met in both modes at every corner. Timing through the SRAMs rests
-on their typical-only views and is an estimate.
+hold met in both modes at every corner. The release run rel-2 (see
+*Release run of commit f7d2cc0 (rel-2)*) rebuilt the same database and
+views, its read-back logs equal main-10's apart from paths and times, and
+its sign-off at the release bars passed, so every figure marked main-10
+holds for release 1.0. Timing through the SRAMs rests on their
+typical-only views and is an estimate.
 
 Placement
 ---------
