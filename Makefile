@@ -1,14 +1,27 @@
 # Interference detector build
 
+# Level: ifd, the released one-lane block, or ifd2, its two-lane derivative
+DESIGN ?= ifd
+ifeq ($(DESIGN),ifd)
 LANES ?= 1
+CASES := tests/cases
+else ifeq ($(DESIGN),ifd2)
+LANES := 2
+CASES := tests/cases/ifd2
+else
+$(error DESIGN must be ifd or ifd2)
+endif
+export IFD_DESIGN := $(DESIGN)
+
 THREADS ?= 4
-FLOW_VARIANT ?= ifd
+FLOW_VARIANT ?= $(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := $(CURDIR)/build/$(FLOW_VARIANT)
-ORFS_RESULTS := $(BUILD)/results/asap7/ifd/base
-SYNTH_STAT := $(BUILD)/reports/asap7/ifd/base/synth_stat.txt
+ORFS_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
+SYNTH_STAT := $(BUILD)/reports/asap7/$(DESIGN)/base/synth_stat.txt
+CONFIG := signoff/$(DESIGN).toml
 
 # Platform defaults, plus DFFHQx4 (no scan twin) and the RVT and SLVT cells,
 # which synthesis must leave to later repair. ORFS needs the list on the
@@ -35,7 +48,8 @@ $(shell mkdir -p $(BUILD) && (echo $(LANES) | cmp -s - $(BUILD)/lanes.txt || ech
 synth: $(BUILD)/1_synth.odb
 
 $(BUILD)/1_synth.odb: $(BUILD)/lanes.txt flow/config.mk flow/scripts/synth_keep.tcl \
-                      constraints/ifd_func.sdc constraints/ifd_common.tcl $(wildcard rtl/*.sv)
+                      constraints/ifd_func.sdc constraints/ifd_common.tcl $(wildcard rtl/*.sv) \
+                      $(wildcard rtl/$(DESIGN)/*.sv)
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
@@ -115,7 +129,7 @@ eco: $(BUILD)/5_4_eco.odb
 
 define eco_pass
 $(BUILD)/$(2)_parasitics/parasitics/SS.spef: $(BUILD)/$(1).odb
-	signoff run signoff/ifd.toml --only parasitics -D odb=$$< --out $(BUILD)/$(2)_parasitics -j $(THREADS)
+	signoff run $(CONFIG) --only parasitics -D odb=$$< --out $(BUILD)/$(2)_parasitics -j $(THREADS)
 	test -s $$@ && test -s $(BUILD)/$(2)_parasitics/parasitics/FF.spef
 
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb $(BUILD)/$(2)_parasitics/parasitics/SS.spef flow/scripts/eco.tcl \
@@ -163,11 +177,11 @@ ir-estimate: $(BUILD)/3_place.odb
 
 # Constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
-	signoff run signoff/ifd.toml --early $(BUILD)/3_place.odb -j $(THREADS)
+	signoff run $(CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS)
 
 # Sign-off's parasitics of the final database, in a run of their own
 $(BUILD)/final_parasitics/parasitics/SS.spef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run signoff/ifd.toml --only parasitics --out $(BUILD)/final_parasitics -j $(THREADS)
+	signoff run $(CONFIG) --only parasitics --out $(BUILD)/final_parasitics -j $(THREADS)
 	test -s $@ && test -s $(BUILD)/final_parasitics/parasitics/FF.spef
 
 # Hand-off views: GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty
@@ -178,12 +192,12 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SIGNOFF_SPEF)/SS.spef flow/sc
 	  IFD_BUILD=$(BUILD) IFD_VIEW=$$view IFD_SPEF=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) -log $(BUILD)/views_$$view.log flow/scripts/views.tcl || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/views/ifd.gds
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds
 	cp flow/pin_order.txt $(BUILD)/views/
 
 # Copy the views that sign-off compares with a build ([[rebuilt]]) into
 # views/, after a make signoff at THREADS=14, for a commit
-COMMITTED_VIEWS := ifd.lef ifd_slow.lib ifd_fast.lib
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
 views-commit:
 	mkdir -p views
@@ -197,7 +211,7 @@ views-commit:
 # READBACK_PARTS=views reuses its figures. Both corners run before it fails.
 READBACK_PARTS ?= block views
 
-readback: flow/scripts/view_readback.tcl tests/readback/ifd_wrapper.v
+readback: flow/scripts/view_readback.tcl tests/readback/$(DESIGN)_wrapper.v
 	status=0; \
 	for corner in slow fast; do \
 	  for part in $(READBACK_PARTS); do \
@@ -229,23 +243,24 @@ signoff:
 	$(MAKE) scan-shift THREADS=$(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) wrap-test || status=1; \
-	signoff run signoff/ifd.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Reference model, cases and the testbench
 cases:
-	python3 model/make_cases.py --lanes $(LANES)
+	python3 model/make_cases.py --lanes $(LANES) --out $(CASES)
 
+# The one-lane folder also holds the two-lane cases, in ifd2/
 cases-check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/make_cases.py --lanes $(LANES) --out $(BUILD)/cases
-	diff -r -q $(BUILD)/cases tests/cases --exclude=README.rst
+	diff -r -q $(BUILD)/cases $(CASES) --exclude=README.rst --exclude=ifd2
 
 model-test:
 	python3 -m pytest -q model/test_model.py
 
 bench:
-	signoff run signoff/ifd.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 fourstate:
 	LANES=$(LANES) scripts/fourstate.sh
@@ -260,8 +275,37 @@ proofs:
 wrap-test:
 	scripts/wrap_test.sh $(BUILD)/wrap
 
-# Short checks for every landing
-ci: cases-check model-test fourstate proofs bench check-layout early
+# Short checks for every landing, on both levels
+# The model tests and the proofs run once. Each level's chain then runs in a
+# make of its own, both started together at THREADS threads each, with every
+# line tagged by its level. Both chains run to the end, and the target fails
+# if either fails. CI_VARIANT_ifd and CI_VARIANT_ifd2 name their build folders.
+CI_LEVELS := ifd ifd2
+CI_VARIANT_ifd ?= ifd
+CI_VARIANT_ifd2 ?= ifd2
+
+.PHONY: ci-level
+
+ci: model-test proofs
+	@status=$$(mktemp -d /tmp/ifd-ci.XXXXXX); \
+	$(foreach level,$(CI_LEVELS), \
+	  { start=$$(date +%s); \
+	    $(MAKE) ci-level DESIGN=$(level) FLOW_VARIANT=$(CI_VARIANT_$(level)) THREADS=$(THREADS) 2>&1; \
+	    code=$$?; \
+	    echo $$code > $$status/$(level); \
+	    echo "finished with status $$code after $$(($$(date +%s) - start)) s"; \
+	  } | sed -u 's/^/$(level): /' &) \
+	wait; \
+	failed=; \
+	for level in $(CI_LEVELS); do \
+	  [ "$$(cat $$status/$$level 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	rm -rf $$status; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL on$$failed"; exit 1; fi; \
+	echo "ci: PASS on $(CI_LEVELS)"
+
+# One level's chain, for DESIGN
+ci-level: cases-check fourstate bench check-layout early
 
 clean:
 	rm -rf $(BUILD)

@@ -38,9 +38,9 @@ The core must hold the cells and the SRAMs at 52% utilization, so its area
 is (8,217 + 8,714) / 0.52 = 32,560 um2. The die is exactly twice as wide as
 it is high, and the core sits a margin m = 2.16 um (8 rows) inside it, so
 the core width is 2h + 2m for a core height h. Solving
-h (2h + 2m) = 32,560 um2 gives h = 126.51 um. The height is rounded down to
-a whole number of row pairs (0.54 um), which keeps the M1 and M2 followpins
-symmetric, and comes to 126.36 um. The core is then 257.04 um wide, and the
+h (2h + 2m) = 32,560 um2 gives h = 126.51 um. The height is rounded to the
+nearest whole number of row pairs (0.54 um), which keeps the M1 and M2
+followpins symmetric, and comes to 126.36 um (234.28 pairs, rounded to 234). The core is then 257.04 um wide, and the
 die 261.36 x 130.68 um. The rounding leaves the utilization at 52.1%.
 
 The outline is frozen with the RTL. Until then, run the floorplan again

@@ -1,6 +1,6 @@
 # Synthesis settings for ORFS
 
-export DESIGN_NAME = ifd
+export DESIGN_NAME = $(or $(IFD_DESIGN),ifd)
 export PLATFORM = asap7
 
 IFD_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
@@ -9,6 +9,11 @@ IFD_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 export RTL_DIR ?= $(IFD_ROOT)/rtl
 export VERILOG_FILES = $(RTL_DIR)/ifd_pkg.sv \
                        $(filter-out %/ifd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# The two-lane derivative adds its wrapper, which synth_keep.tcl dissolves
+ifeq ($(DESIGN_NAME),ifd2)
+export VERILOG_FILES += $(RTL_DIR)/ifd2/ifd2.sv
+endif
 export SYNTH_HDL_FRONTEND = slang
 export LANES ?= 2
 export VERILOG_TOP_PARAMS = LANES $(LANES)

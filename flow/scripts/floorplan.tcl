@@ -208,15 +208,29 @@ proc on_track {value} {
   return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
 }
 
-set pitch [expr {floor($core_width / [llength $south] / 0.048) * 0.048}]
-set x [on_track [expr {($die_width - $pitch * ([llength $south] - 1)) / 2}]]
+# Keep the one-lane block's pin positions on ifd2
+# The DFE abuts both blocks alike, so ifd2 places its pins in the one-lane
+# frame: the south pins over that block's 257.04 um core, centred in its
+# 261.36 um die, and the west pins in its band up to 42.304 um. The frame
+# fits inside ifd2's larger die.
+if {$::env(IFD_DESIGN) eq "ifd2"} {
+  set frame_die_width 261.36
+  set frame_core_width 257.04
+  set band_top 42.304
+} else {
+  set frame_die_width $die_width
+  set frame_core_width $core_width
+  set band_top [expr {[um [[$spg getBBox] yMin]] - 2}]
+}
+
+set pitch [expr {floor($frame_core_width / [llength $south] / 0.048) * 0.048}]
+set x [on_track [expr {($frame_die_width - $pitch * ([llength $south] - 1)) / 2}]]
 foreach pin $south {
   place_pin -pin_name $pin -layer M5 -location [list $x 0.25] -pin_size {0.024 0.5}
   set x [expr {$x + $pitch}]
 }
 
 set band_bottom [expr {$core_bottom + $strip_depth + 2}]
-set band_top [expr {[um [[$spg getBBox] yMin]] - 2}]
 set pitch [expr {floor(($band_top - $band_bottom) / [llength $west] / 0.048) * 0.048}]
 set y [on_track [expr {$band_top - ($band_top - $band_bottom - $pitch * ([llength $west] - 1)) / 2}]]
 foreach pin $west {

@@ -20,3 +20,35 @@ foreach unit $units {
   }
 }
 puts "Kept units:\n$kept"
+
+# Dissolve the two-lane wrapper
+# ifd2 holds the block at two lanes as u_ifd. Flattening it and taking the
+# prefix off every cell and wire gives the block the instance names of the
+# one-lane build, which the floorplan, fence, scan and report queries use.
+# A name that is already taken is an alias of a port, and stays as it is.
+if {$::env(DESIGN_NAME) eq "ifd2"} {
+  flatten -separator . ifd2
+  set prefix "u_ifd."
+  set taken {}
+  foreach object [split [string trim [tee -q -s result.string select -list "ifd2/*"]] "\n"] {
+    dict set taken [string range $object 5 end] 1
+  }
+  set renamed 0
+  yosys cd ifd2
+  foreach old [dict keys $taken] {
+    if {[string first $prefix $old] != 0} {
+      continue
+    }
+    set new [string range $old [string length $prefix] end]
+    if {[dict exists $taken $new]} {
+      continue
+    }
+    yosys rename $old $new
+    incr renamed
+  }
+  yosys cd ..
+  puts "Wrapper u_ifd dissolved, $renamed names without its prefix"
+  if {[string trim [tee -q -s result.string select -list "ifd2/c:${prefix}*"]] ne ""} {
+    error "cells of u_ifd keep the wrapper's prefix"
+  }
+}
