@@ -349,3 +349,145 @@ one thread, so it runs in ``make signoff`` and not in CI.
      - FAIL
      - cycle 35,536,509, replaced 188 for 65,535
 
+
+Two-lane bench
+--------------
+
+The two-lane derivative ``ifd2`` is verified with the same testbench and
+model as the block. Its design description sets the bench define
+``IFD_TOP`` to ``ifd2``, so the testbench instantiates the wrapper as
+``dut``, and every run passes ``+cases=tests/cases/ifd2``. Without the
+define the bench builds ``ifd`` as before. Run the checks as follows:
+
+.. code-block:: sh
+
+   make cases-check DESIGN=ifd2
+   make model-test
+   make bench DESIGN=ifd2
+   make fourstate DESIGN=ifd2
+
+``make cases DESIGN=ifd2`` writes the case files again after a change to
+the model or the generator, and leaves the one-lane files as they are. The
+two-lane files differ from the one-lane set in three places:
+
+- The late dump request of ``dump`` is queued five beats after bin 511
+  instead of eight. At eight beats the request completed one ``pclk``
+  period later, and the phase window failed with "the dump request may have
+  reached the core after the end record of integration 7 was queued
+  (pready at cycle 9546, end record at the port at cycle 9535)", although
+  every record matched.
+- ``extremes`` ends with a k = 8 integration at full scale that is
+  abandoned in its frame 130 and dumped. Its matrix sums pass 2^25, which
+  reaches the skip path of the accumulator adder over bits 10 to 24. It
+  was added for mutant 29 of the two-lane draw, which survived the bench
+  without it.
+- ``sweep`` exists only at two lanes.
+
+Sweep test
+~~~~~~~~~~
+
+With sweep on, lane l of integration n takes offset entry (LANES n + l)
+mod 16 (see :doc:`specification`, Sweep), so two lanes cover the 16
+entries in eight integrations. The ``sweep`` test gives every entry its
+own magnitude (1, -2, 3 and so on to 15, then 0) and puts an antenna 0
+pair for each entry e around bin 32e + 16 in every frame. A single class
+entry needs a cyclic strength of 50, so integration n gives events in
+sub-bands 8n + 2 and 8n + 6 at strength 60, and each event carries the two
+offsets in use. Integrations 0 to 7 run at k = 1 from the core reset,
+integration 8 wraps to entries 0 and 1, and a commit turns sweep off for
+integration 10 and on again for integration 11, which takes entries 6 and
+7 from its number. Every beat is checked against the model.
+
+The test was seen to fail on two scratch copies of the repository in which
+only the sweep entry of ``u_csr`` was changed, one to n + l and one to
+LANES n. ``signoff run signoff/ifd2.toml --only design,bench`` failed
+``sweep`` (first error at beat 5 and at beat 0) and ``offsets`` on both,
+and passed every other run.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Check
+     - Result
+     - Command
+   * - Cases
+     - generated files equal for ``ifd`` and ``ifd2``
+     - ``make cases-check``, ``make cases-check DESIGN=ifd2``
+   * - Model tests
+     - 22 passed
+     - ``make model-test``
+   * - Bench
+     - 12 of 12 runs pass, ``bench_bins_per_cycle`` 1.0, 6.97 s of RTL
+       simulation for all runs
+     - ``signoff run signoff/ifd2.toml --only
+       lock,design,bench,coverage,mutants -j 4``
+   * - Coverage
+     - lines 99.5% (1124 of 1130), branches 97.5% (423 of 434)
+     - the same run
+   * - Mutants
+     - 27 of 30 (90%), and 15 of 20 in control logic (75%)
+     - the same run
+   * - Four-state simulation
+     - PASS, 251 control signals known, 132 clock gates checked, 1152
+       memory words zero
+     - ``make fourstate DESIGN=ifd2``
+
+The planted fault of the four-state check, the SRAM clear address without
+its reset, fails at two lanes too. On a scratch copy after ``sh
+tests/faults/fourstate_clear_reset.sh``, ``make fourstate DESIGN=ifd2``
+ended with "fourstate: FAIL, error count 1169".
+
+The sign-off run took 8 min 2 s with 4 threads: design 16 s, bench 99 s,
+coverage 104 s and mutants 478 s. Eight mutants survive. Mutant 6,
+``dump_lock`` held at 0 in ``!dump_lock`` in the end record send of
+``u_output``, acts as the one-lane draw's mutant 101, which the
+``dump_lock`` proof covers (``scripts/mutant_proofs.sh`` gave the expected
+result in all six runs). Mutant 104 takes the reset term out of a history
+code lane's clock gate, which the four-state simulation catches: on a
+scratch copy without that term in every code lane's gate, ``make fourstate
+DESIGN=ifd2`` reported each gate latching X at the reset edge. Each of the
+other six changes only logic whose result no output reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 4
+     - SPG enabled in every cycle
+     - The extra reads are never registered, because the read-data
+       register loads only after a requested read.
+   * - 5
+     - ``select_first`` of a tail bin kept from bin 496
+     - Bin 496 and the tail bins belong to one frame and carry the same
+       flag.
+   * - 96
+     - ``even_load`` also on odd bins in lane 0
+     - The slot takes the held even half at the same edge, and
+       ``even_held`` and ``even_address`` are read only by assertions.
+   * - 101
+     - Address, data and direction captured in every idle cycle
+     - They are held from before the synchronized request rises, so the
+       capture at its rising edge takes the same values.
+   * - 106
+     - ``subband_open`` set on bins 1 to 7 of a sub-band instead of bin 0
+     - Bins arrive in order, so the sub-band is open at bin 7 either way,
+       and otherwise only an assertion reads it.
+   * - 107
+     - MAT cleared through all 256 clear cycles
+     - The extra writes put zeros into the same 64 words again, while no
+       integration or dump can run.
+
+No proof was written for these six, so they rest on the reasons above.
+
+The one-lane bench was run again with the define in place (``signoff run
+signoff/ifd.toml --only lock,design,bench,coverage,mutants -j 4``, 5 min
+20 s). It passed with the figures of the release: lines and branches at
+99.5% and 97.5%, 30 of 30 mutants and 17 of 20 in control logic, and the
+same three survivors.

@@ -13,7 +13,8 @@ from ifd_model import (  # noqa: E402
     ADDR_CLASS_BASE, ADDR_CONTROL, ADDR_EVENTS_DROPPED, ADDR_EXPONENT, ADDR_FRAMES_SKIPPED,
     ADDR_FRAMING_ERRORS, ADDR_GENERATION, ADDR_HISTORY, ADDR_ID, ADDR_INTEGRATION,
     ADDR_INTEGRATIONS, ADDR_LANE_CONTROL, ADDR_NOISE_FLOOR, ADDR_OFFSET_BASE,
-    ADDR_RECORDS_REPLACED, ADDR_STATUS, BINS, Ambiguous, Model, join_tdata,
+    ADDR_RECORDS_REPLACED, ADDR_STATUS, BINS, OFFSETS, SUBBAND_BINS, Ambiguous, Model,
+    join_tdata,
 )
 
 COMMIT = 1
@@ -540,7 +541,33 @@ def build_extremes(case):
     case.note("all inputs at -2048, then all zero")
     case.send(low)
     case.send(zero)
+    if case.lanes > 1:
+        build_long_terms(case)
     case.done(0x1000)
+
+
+def build_long_terms(case):
+    """A k = 8 integration at full scale, abandoned in its frame 130 and dumped."""
+    # Every frame adds 261,634 to each real matrix part of every sub-band. At
+    # frame 129 the running sum has passed 2^25, bits 10 to 24 neither all
+    # propagate nor generate, and bit 9 carries, so a carry wrongly skipped
+    # over bits 10 to 24 flips bit 26. The same add recurs at frames 131, 133
+    # and 135 and would flip it back, so the integration stops in frame 130.
+    # The one-lane files stay as released, so only more lanes run this phase.
+    full = [join_tdata([(-2048, -2048)] * 4)] * BINS
+    for position in range(SUBBAND_BINS - 1, BINS, SUBBAND_BINS):
+        full[position] = join_tdata([(2047, 2047)] * 4)
+    frame = case.add(full)
+    case.idle(700)
+    case.settings(k=8)
+    case.wait()
+    case.note("k = 8 at full scale, TLAST on bin 300 of frame 130, then a dump")
+    for index in range(130):
+        case.send(frame)
+        if index == 127:
+            case.write(ADDR_CONTROL, DUMP)
+    case.part(frame, 300)
+    case.beat(1, full[300])
 
 
 def build_dump(case):
@@ -573,7 +600,11 @@ def build_dump(case):
 
     # Queue one request four beats before bin 511 and one eight beats after
     # it. With the APB delay they land near either end of the drain up to the
-    # end record, while the next integration already runs.
+    # end record, while the next integration already runs. At two lanes the
+    # late one goes five beats after bin 511, because pclk's phase there makes
+    # a request after eight beats complete one pclk period later, too late for
+    # the bench to place it before the end record.
+    late = 8 if case.lanes == 1 else 5
     case.note("dump requested early in the classifier drain")
     case.part(frames[1], BINS - 4)
     case.window(1)
@@ -583,10 +614,10 @@ def build_dump(case):
     case.idle(1000)
     case.note("dump requested late in the classifier drain")
     case.send(frames[4])
-    case.part(frames[5], 8)
+    case.part(frames[5], late)
     case.window(1)
     case.write(ADDR_CONTROL, DUMP)
-    case.rest_of(frames[5], 8)
+    case.rest_of(frames[5], late)
     case.done(0x1000)
 
 
@@ -653,6 +684,43 @@ def build_offsets(case):
     case.note("sweep")
     for index in range(8):
         case.send(frames[index % 4])
+    case.done(0x1000)
+
+
+def build_sweep(case):
+    lanes = case.lanes
+
+    # Give every entry its own magnitude, so that each lane's product shows
+    # which entry it took. Entry e has its antenna 0 pair in bins 32e+1 to
+    # 32e+31, centred in sub-band 4e+2.
+    sweep_values = [1, -2, 3, -4, 5, -6, 7, -8, 9, -10, 11, -12, 13, -14, 15, 0]
+    frames = []
+    for index in range(4):
+        spectrum = case.spectrum().noise(40.0)
+        spectrum.tone(subband(3 + 4 * index), 400.0)
+        for entry, offset in enumerate(sweep_values):
+            spectrum.pair(32 * entry + 16, offset, 700, 250)
+        frames.append(case.add(spectrum))
+    cover = -(-OFFSETS // lanes)
+    case.setup(k=1, floor=62, enables=all_enabled(lanes), offsets=sweep_values,
+               table=[class_entry(cyclic=50)], sweep=1)
+
+    case.note(f"sweep from integration 0, {cover} integrations cover the 16 entries, then the wrap")
+    frame = 0
+    for _ in range(2 * (cover + 1)):
+        case.send(frames[frame % 4])
+        frame += 1
+
+    # The integration number picks the entries, not a count of sweep integrations.
+    case.note("one integration without sweep, then sweep again")
+    case.settings(enables=all_enabled(lanes), sweep=0)
+    for _ in range(2):
+        case.send(frames[frame % 4])
+        frame += 1
+    case.settings(enables=all_enabled(lanes), sweep=1)
+    for _ in range(4):
+        case.send(frames[frame % 4])
+        frame += 1
     case.done(0x1000)
 
 
@@ -1054,6 +1122,12 @@ TESTS = {
     "backpressure": (build_backpressure, 109),
     "resets": (build_resets, 110),
     "registers": (build_registers, 111),
+    "sweep": (build_sweep, 112),
+}
+
+# Tests left out of the one-lane set, which stays as released
+LEAST_LANES = {
+    "sweep": 2,
 }
 
 
@@ -1065,7 +1139,13 @@ def main():
     parser.add_argument("names", nargs="*", help="tests to write (default: all)")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(TESTS)
+    names = arguments.names or [name for name in TESTS
+                                if arguments.lanes >= LEAST_LANES.get(name, 1)]
+    for name in names:
+        if name not in TESTS:
+            parser.error(f"unknown test {name}")
+        if arguments.lanes < LEAST_LANES.get(name, 1):
+            parser.error(f"test {name} needs at least {LEAST_LANES[name]} lanes")
     os.makedirs(arguments.out, exist_ok=True)
     total = 0
     for name in names:

@@ -8,10 +8,10 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ifd_model import (  # noqa: E402
-    ADDR_CONTROL, ADDR_EXPONENT, ADDR_GENERATION, ADDR_INTEGRATION, ADDR_LANE_CONTROL,
-    ADDR_NOISE_FLOOR, ADDR_OFFSET_BASE, BINS, COUNT_LIMIT, DUMP_LEAVE_LEAD, Ambiguous,
-    Integration, Model, Settings, correlation_sample, cyclic_product, join_tdata, lane_sample,
-    log_code, round_shift, saturate,
+    ADDR_CLASS_BASE, ADDR_CONTROL, ADDR_EXPONENT, ADDR_GENERATION, ADDR_ID, ADDR_INTEGRATION,
+    ADDR_LANE_CONTROL, ADDR_NOISE_FLOOR, ADDR_OFFSET_BASE, BINS, COUNT_LIMIT, DUMP_LEAVE_LEAD,
+    Ambiguous, Integration, Model, Settings, correlation_sample, cyclic_product, join_tdata,
+    lane_sample, log_code, round_shift, saturate, signed,
 )
 
 
@@ -260,3 +260,92 @@ def test_status_bit3_falls_before_the_last_beat_is_sent():
         model.status(dump.sent[0] - 1)
     assert (model.status(high + 1) >> 3) & 1 == 0
     assert (model.status(low - 1) >> 3) & 1 == 1
+
+
+# Two lanes
+
+def settled_model(lanes, writes):
+    model = Model(lanes)
+    model.reset(10)
+    model.idle(300)
+    for address, data in writes:
+        model.queue_access(True, address, data)
+    model.wait_apb()
+    model.beat(0, True)
+    return model
+
+
+def send_frame(model, words):
+    for position, word in enumerate(words):
+        model.beat(word, position == BINS - 1)
+
+
+def events_of(beats):
+    return [data for data, _, _ in beats if data >> 124 == 1]
+
+
+def test_two_lane_id_and_lane_control():
+    for lanes in (1, 2):
+        model = settled_model(lanes, [(ADDR_LANE_CONTROL, 0xFFFFFFFF)])
+        identity = model.queue_access(False, ADDR_ID)
+        control = model.queue_access(False, ADDR_LANE_CONTROL)
+        model.wait_apb()
+        model.finish()
+        assert identity.value & 0xFF == lanes
+        assert control.value == 0x100 | ((1 << lanes) - 1)
+
+
+def lane_one_pair(enables):
+    """One frame at k = 0 with a pair at offset 7 around bin 100, which only lane 1 (offset -7) sees."""
+    model = settled_model(2, [
+        (ADDR_NOISE_FLOOR, 0xFF),
+        (ADDR_LANE_CONTROL, enables),
+        (ADDR_OFFSET_BASE, 3),
+        (ADDR_OFFSET_BASE + 4, -7 & 0x1F),
+        (ADDR_CLASS_BASE, (1 << 31) | (40 << 16)),
+        (ADDR_CONTROL, 3),
+    ])
+    words = [0] * BINS
+    words[93] = words[107] = join_tdata([(700, 250), (0, 0), (0, 0), (0, 0)])
+    send_frame(model, words)
+    model.idle(2000)
+    model.finish()
+    return events_of(model.expected_beats())
+
+
+def test_two_lane_event_from_lane_one():
+    events = lane_one_pair(0b11)
+    assert len(events) == 1
+    event = events[0]
+    assert (event >> 96) & 0x3F == 100 // 8
+    assert (event >> 48) & 0x7 == 0b11
+    assert event & 0x7FFF == 3 | ((-7 & 0x1F) << 5)
+    # 175 * 175 + 63 * 63 = 34594, leading one at 15
+    assert (event >> 64) & 0xFF == log_code(175 * 175 + 63 * 63)
+
+
+def test_two_lane_disabled_lane_gives_nothing():
+    assert lane_one_pair(0b01) == []
+
+
+def test_two_lane_sweep_covers_sixteen_entries():
+    offsets = [1, -2, 3, -4, 5, -6, 7, -8, 9, -10, 11, -12, 13, -14, 15, 0]
+    writes = [(ADDR_OFFSET_BASE + 4 * entry, value & 0x1F) for entry, value in enumerate(offsets)]
+    writes += [(ADDR_NOISE_FLOOR, 10), (ADDR_LANE_CONTROL, 0x103),
+               (ADDR_CLASS_BASE, (1 << 31) | 1), (ADDR_CONTROL, 3)]
+    model = settled_model(2, writes)
+    words = [0] * BINS
+    words[4] = join_tdata([(0, 0), (400, 0), (0, 0), (0, 0)])
+    for _ in range(9):
+        send_frame(model, words)
+    model.idle(2000)
+    model.finish()
+    used = {}
+    for event in events_of(model.expected_beats()):
+        number = (event >> 104) & 0xFFFF
+        used[number] = [signed(event >> (5 * lane), 5) for lane in range(2)]
+    # lane l of integration n takes entry (2n + l) mod 16
+    assert sorted(used) == list(range(9))
+    for number, lanes in used.items():
+        assert lanes == [offsets[(2 * number + lane) % 16] for lane in range(2)]
+    assert sorted(value for number in range(8) for value in used[number]) == sorted(offsets)

@@ -19,12 +19,34 @@ RTL_DIR=${RTL_DIR:-rtl}
 BENCH=tests/fourstate/ifd_fourstate_tb.sv
 MODELS="sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv sim/fakeram7_256x256.sv sim/fakeram7_64x256.sv"
 
-for file in "$BENCH" $MODELS "$RTL_DIR/ifd_pkg.sv" "$RTL_DIR/ifd.sv"; do
+# Pick the level, ifd unless --design or IFD_DESIGN names ifd2
+DESIGN=${IFD_DESIGN:-ifd}
+if [ "${1:-}" = "--design" ]; then
+  [ $# -ge 2 ] || fail "--design needs a name"
+  DESIGN=$2
+fi
+
+# The wrapper ifd2 fixes two lanes and holds the block as u_ifd
+TOP_FILES=
+DEFINES=
+case "$DESIGN" in
+  ifd) ;;
+  ifd2)
+    TOP_FILES="$RTL_DIR/ifd2/ifd2.sv"
+    DEFINES="-DIFD_TOP=ifd2 -DIFD_CORE=dut.u_ifd"
+    [ "${LANES:-2}" = 2 ] || fail "ifd2 has two lanes, not LANES=$LANES"
+    LANES=2
+    echo "fourstate.sh: top ifd2, the block as u_ifd"
+    ;;
+  *) fail "unknown design $DESIGN" ;;
+esac
+
+for file in "$BENCH" $MODELS "$RTL_DIR/ifd_pkg.sv" "$RTL_DIR/ifd.sv" $TOP_FILES; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 # Put the bench first so that its timescale also covers the RTL
-SOURCES="$BENCH $RTL_DIR/ifd_pkg.sv $(ls "$RTL_DIR"/*.sv | grep -v '/ifd_pkg\.sv$' | sort) $MODELS"
+SOURCES="$BENCH $RTL_DIR/ifd_pkg.sv $(ls "$RTL_DIR"/*.sv | grep -v '/ifd_pkg\.sv$' | sort) $TOP_FILES $MODELS"
 
 WORK=$(mktemp -d /tmp/ifd-fourstate.XXXXXX)
 trap 'rm -rf "$WORK"' EXIT
@@ -32,7 +54,7 @@ trap 'rm -rf "$WORK"' EXIT
 # Compile
 LANES=${LANES:-2}
 echo "fourstate.sh: compiling $(echo $SOURCES | wc -w) files from $RTL_DIR, LANES=$LANES"
-if ! iverilog -g2012 -s ifd_fourstate_tb -P ifd_fourstate_tb.LANES="$LANES" \
+if ! iverilog -g2012 -s ifd_fourstate_tb -P ifd_fourstate_tb.LANES="$LANES" $DEFINES \
     -o "$WORK/fourstate.vvp" $SOURCES > "$WORK/compile.log" 2>&1; then
   grep -E -A2 ': (syntax )?error|error\(s\)|I give up' "$WORK/compile.log" || cat "$WORK/compile.log"
   fail "compile errors"

@@ -1,5 +1,10 @@
 // Interference detector testbench
 
+// Module under test, ifd unless the build defines IFD_TOP
+`ifndef IFD_TOP
+`define IFD_TOP ifd
+`endif
+
 module ifd_tb;
 
   import ifd_pkg::*;
@@ -85,7 +90,7 @@ module ifd_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  ifd dut (
+  `IFD_TOP dut (
     .clk        (clk),
     .pclk       (pclk),
     .rst_n      (rst_n),

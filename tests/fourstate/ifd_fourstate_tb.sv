@@ -2,12 +2,18 @@
 
 `timescale 1ns / 1fs
 
-`define KNOWN(path) check_known(`"path`", -1, dut.path)
-`define KNOWN_AT(index, path) check_known(`"path`", index, dut.path)
-`define GATE(path) check_gate(`"path`", -1, dut.path.u_icg.enable_latched, 1'b1)
-`define GATE_AT(index, path) check_gate(`"path`", index, dut.path.u_icg.enable_latched, 1'b1)
-`define SRAM_GATE(path) check_gate(`"path`", -1, dut.path.u_clock_gate.u_icg.enable_latched, 1'b0)
-`define SRAM_GATE_AT(index, path) check_gate(`"path`", index, dut.path.u_clock_gate.u_icg.enable_latched, 1'b0)
+// Top under test and the path of the block in it. A wrapper such as ifd2
+// fixes its own lane count, so the bench's LANES must match it.
+`ifndef IFD_CORE
+`define IFD_CORE dut
+`endif
+
+`define KNOWN(path) check_known(`"path`", -1, `IFD_CORE.path)
+`define KNOWN_AT(index, path) check_known(`"path`", index, `IFD_CORE.path)
+`define GATE(path) check_gate(`"path`", -1, `IFD_CORE.path.u_icg.enable_latched, 1'b1)
+`define GATE_AT(index, path) check_gate(`"path`", index, `IFD_CORE.path.u_icg.enable_latched, 1'b1)
+`define SRAM_GATE(path) check_gate(`"path`", -1, `IFD_CORE.path.u_clock_gate.u_icg.enable_latched, 1'b0)
+`define SRAM_GATE_AT(index, path) check_gate(`"path`", index, `IFD_CORE.path.u_clock_gate.u_icg.enable_latched, 1'b0)
 
 module ifd_fourstate_tb #(
   parameter int LANES = 2
@@ -45,9 +51,13 @@ module ifd_fourstate_tb #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+`ifdef IFD_TOP
+  `IFD_TOP dut (
+`else
   ifd #(
     .LANES (LANES)
   ) dut (
+`endif
     .clk        (clk),
     .pclk       (pclk),
     .rst_n      (rst_n),
@@ -169,7 +179,7 @@ module ifd_fourstate_tb #(
 
   // Sample before the edge updates the flops, which is the enable the gate latched
   always @(posedge clk) begin
-    if (watch_reset && dut.core_reset === 1'b1) begin
+    if (watch_reset && `IFD_CORE.core_reset === 1'b1) begin
       reset_edges++;
       -> check_gates;
     end
@@ -246,19 +256,19 @@ module ifd_fourstate_tb #(
 
   always @(check_memories) begin
     for (int word = 0; word < 256; word++) begin
-      check_word("u_spectrogram.u_spg", word, dut.u_spectrogram.u_spg.u_macro.memory[word]);
-      check_word("u_history.u_hist", word, dut.u_history.u_hist.u_macro.memory[word]);
+      check_word("u_spectrogram.u_spg", word, `IFD_CORE.u_spectrogram.u_spg.u_macro.memory[word]);
+      check_word("u_history.u_hist", word, `IFD_CORE.u_history.u_hist.u_macro.memory[word]);
     end
     for (int word = 0; word < 64; word++) begin
-      check_word("u_correlation.u_mat0", word, dut.u_correlation.u_mat0.u_macro.memory[word]);
-      check_word("u_correlation.u_mat1", word, dut.u_correlation.u_mat1.u_macro.memory[word]);
+      check_word("u_correlation.u_mat0", word, `IFD_CORE.u_correlation.u_mat0.u_macro.memory[word]);
+      check_word("u_correlation.u_mat1", word, `IFD_CORE.u_correlation.u_mat1.u_macro.memory[word]);
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_memory
     always @(check_memories) begin
       for (int word = 0; word < 256; word++) begin
-        check_word($sformatf("g_lane[%0d].u_lane.u_sram", l), word, dut.g_lane[l].u_lane.u_sram.u_macro.memory[word]);
+        check_word($sformatf("g_lane[%0d].u_lane.u_sram", l), word, `IFD_CORE.g_lane[l].u_lane.u_sram.u_macro.memory[word]);
       end
     end
   end
@@ -566,7 +576,7 @@ module ifd_fourstate_tb #(
 
   always @(posedge clk) begin
     cycle++;
-    if (!clear_seen && rst_n && dut.u_input.clear_active === 1'b0) begin
+    if (!clear_seen && rst_n && `IFD_CORE.u_input.clear_active === 1'b0) begin
       clear_seen = 1'b1;
       $display("fourstate: clear finished %0d cycles after rst_n rose", cycle - release_cycle);
     end
@@ -642,3 +652,4 @@ endmodule
 `undef GATE_AT
 `undef SRAM_GATE
 `undef SRAM_GATE_AT
+`undef IFD_CORE
