@@ -40,7 +40,18 @@ ODB=
 
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-TIME_LIMIT=${TIME_LIMIT:-900}
+
+# Pick the top and its simulation time limit
+# The two-lane placed netlist simulated in 466 s, and in 596 s with clk
+# lagging, against 357 s and 432 s for the one-lane routed netlist, so it
+# gets more than the one-lane 900 s.
+DESIGN=${IFD_DESIGN:-ifd}
+case "$DESIGN" in
+  ifd) TIME_LIMIT=${TIME_LIMIT:-900} ;;
+  ifd2) TIME_LIMIT=${TIME_LIMIT:-1500} ;;
+  *) fail "IFD_DESIGN must be ifd or ifd2, not $DESIGN" ;;
+esac
+
 CHAIN_LIST_GIVEN=${CHAINS:+yes}
 CHAINS=${CHAINS:-$BUILD_DIR/reports/3_place_scan_chains.txt}
 SOURCE=${NETLIST:-$ODB}
@@ -105,14 +116,14 @@ fi
 
 # Match the chains to the netlist and write the bench files
 python3 scripts/scan_shift/scan_shift.py prepare --chains "$WORK/scan_chains.txt" --netlist "$WORK/netlist.v" \
-  --work "$WORK" --flow-home "$FLOW_HOME" --macro-modules $MACROS || fail "bench set-up"
+  --work "$WORK" --top "$DESIGN" --flow-home "$FLOW_HOME" --macro-modules $MACROS || fail "bench set-up"
 
 # Compile
 # Icarus is used because the check needs four states, and because Verilator
 # takes several minutes to build a netlist of this size.
 echo "scan_shift.sh: compiling, clk $CLK_LAG ns behind pclk"
 status=0
-timeout 600 iverilog -g2012 -I "$WORK" -s ifd_scan_shift_tb -P ifd_scan_shift_tb.CLK_LAG="$CLK_LAG" \
+timeout 600 iverilog -g2012 -I "$WORK" -DIFD_TOP="$DESIGN" -s ifd_scan_shift_tb -P ifd_scan_shift_tb.CLK_LAG="$CLK_LAG" \
   -o "$WORK/shift.vvp" "$BENCH" "$WORK/netlist.v" $(cat "$WORK/models.f") $MACRO_MODELS \
   > "$WORK/compile.log" 2>&1 || status=$?
 

@@ -27,13 +27,25 @@ for tool in verilator make g++ python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
+# Pick the design description
+# The bench checks the lane count in the ID register, so it is given with the top.
+DESIGN=${IFD_DESIGN:-ifd}
+case "$DESIGN" in
+  ifd) DESCRIPTION=design.json; LANES=1 ;;
+  ifd2) DESCRIPTION=designs/ifd2.json; LANES=2 ;;
+  *) fail "IFD_DESIGN must be ifd or ifd2, not $DESIGN" ;;
+esac
+
 RTL_DIR=${RTL_DIR:-rtl}
 BENCH=tests/wrap/ifd_wrap_tb.sv
 MODELS="sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv sim/fakeram7_256x256.sv sim/fakeram7_64x256.sv"
 
-[ -f design.json ] || fail "missing design.json"
-RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list of design.json"
+[ -f "$DESCRIPTION" ] || fail "missing $DESCRIPTION"
+TOP=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$DESCRIPTION") ||
+  fail "cannot read the top of $DESCRIPTION"
+[ "$TOP" = "$DESIGN" ] || fail "$DESCRIPTION describes $TOP, not $DESIGN"
+RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESCRIPTION") ||
+  fail "cannot read the file list of $DESCRIPTION"
 RTL_FILES=$(for file in $RTL_FILES; do echo "$RTL_DIR/${file#rtl/}"; done)
 for file in $BENCH $MODELS $RTL_FILES; do
   [ -f "$file" ] || fail "missing $file"
@@ -53,7 +65,7 @@ echo "wrap_test.sh: building $(echo $RTL_FILES | wc -w) files from $RTL_DIR with
 start=$SECONDS
 status=0
 timeout 1800 verilator --binary --timing -j 2 --timescale 1ns/1ps \
-  --top-module ifd_wrap_tb -Mdir "$WORK/obj" -o ifd_wrap_tb \
+  --top-module ifd_wrap_tb -Mdir "$WORK/obj" -o ifd_wrap_tb -DIFD_TOP="$DESIGN" -DIFD_LANES="$LANES" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
   $BENCH $RTL_FILES $MODELS > "$WORK/build.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then

@@ -4,6 +4,10 @@ source flow/scripts/libraries.tcl
 set build $::env(IFD_BUILD)
 set corner $::env(IFD_CORNER)
 set part $::env(IFD_PART)
+set design [expr {[info exists ::env(IFD_DESIGN)] ? $::env(IFD_DESIGN) : "ifd"}]
+if {$design ni {ifd ifd2}} {
+  error "IFD_DESIGN must be ifd or ifd2, not '$design'"
+}
 set views [expr {[info exists ::env(IFD_VIEWS)] ? $::env(IFD_VIEWS) : "$build/views"}]
 set work $build/readback
 file mkdir $work
@@ -84,7 +88,7 @@ proc reference_pins {commands} {
   return $found
 }
 
-set handoff_sdc [sdc_commands $views/ifd_func.sdc]
+set handoff_sdc [sdc_commands $views/${design}_func.sdc]
 
 # Run the block part
 if {$part eq "block"} {
@@ -94,6 +98,10 @@ if {$part eq "block"} {
   puts "Timing the block itself at $corner"
   read_corner_libraries [list $corner]
   read_db $build/6_final.odb
+  set top [[ord::get_db_block] getName]
+  if {$top ne $design} {
+    error "$build/6_final.odb holds $top, not $design"
+  }
   read_spef $::env(IFD_SPEF)/[dict get {slow SS fast FF} $corner].spef
   set ::clock_tree_built 1
   read_sdc constraints/ifd_func.sdc
@@ -162,13 +170,24 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach library {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${library}_1x_220121a.lef
 }
-read_lef $views/ifd.lef
+read_lef $views/$design.lef
+
+# Read the one-lane abstract for the pin comparison
+# ifd2 must keep the signal pins of release 1.0, so that the neighbour's
+# abutment is unchanged.
+set reference_lef views/ifd.lef
+if {$design ne "ifd"} {
+  if {![file readable $reference_lef]} {
+    error "the one-lane abstract $reference_lef is missing"
+  }
+  read_lef $reference_lef
+}
 foreach library [orfs_variable [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]] {
   read_liberty $library
 }
-read_liberty $views/ifd_$corner.lib
-read_verilog tests/readback/ifd_wrapper.v
-link_design ifd_wrapper
+read_liberty $views/${design}_$corner.lib
+read_verilog tests/readback/${design}_wrapper.v
+link_design ${design}_wrapper
 
 # Read the pin order
 proc read_pin_order {path} {
@@ -193,9 +212,9 @@ if {![file exists $views/pin_order.txt]} {
 }
 
 # Check each pin's edge in the abstract
-set master [[ord::get_db] findMaster ifd]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "the abstract defines no ifd"
+  error "the abstract defines no $design"
 }
 set width [$master getWidth]
 set height [$master getHeight]
@@ -255,12 +274,76 @@ foreach {edge descending} {south 0 west 1} {
   puts "Pin order, $edge edge: [llength $found] pins, [expr {$misplaced ? "out of order" : "in order"}]"
 }
 
+# Compare every pin shape with the one-lane abstract
+# Each signal pin must have exactly the layers and rectangles of its
+# namesake in release 1.0. The table lists them all in um.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+
+proc format_shapes {boxes} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set words {}
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    lappend words [format "%s %.3f %.3f %.3f %.3f" $layer {*}[lmap value [list $x0 $y0 $x1 $y1] \
+      {expr {double($value) / $units}}]]
+  }
+  return [expr {[llength $words] ? [join $words ", "] : "none"}]
+}
+
+if {$design ne "ifd"} {
+  set reference_master [[ord::get_db] findMaster ifd]
+  if {$reference_master eq "NULL"} {
+    error "$reference_lef defines no ifd"
+  }
+  set reference [pin_shapes $reference_master]
+  set derived [pin_shapes $master]
+  set pins [lsort -dictionary -unique [concat [dict keys $reference] [dict keys $derived]]]
+  if {![llength $pins]} {
+    error "no signal pins to compare with $reference_lef"
+  }
+  set table [open $work/pin_positions_$corner.txt w]
+  puts $table [format "%-16s %-6s %-9s %s" pin edge result "$design shapes (ifd shapes if they differ)"]
+  set moved 0
+  foreach pin $pins {
+    set edge [expr {[dict exists $pin_order $pin] ? [lindex [dict get $pin_order $pin] 0] : "none"}]
+    set have [expr {[dict exists $derived $pin] ? [dict get $derived $pin] : {}}]
+    set want [expr {[dict exists $reference $pin] ? [dict get $reference $pin] : {}}]
+    if {$have eq $want} {
+      puts $table [format "%-16s %-6s %-9s %s" $pin $edge same [format_shapes $have]]
+      continue
+    }
+    incr moved
+    puts $table [format "%-16s %-6s %-9s %s (ifd %s)" $pin $edge differs [format_shapes $have] [format_shapes $want]]
+    if {$moved <= 5} {
+      fail "pin $pin is at [format_shapes $have], not at [format_shapes $want] as in $reference_lef"
+    }
+  }
+  close $table
+  if {$moved > 5} {
+    fail "[expr {$moved - 5}] more pins differ from $reference_lef"
+  }
+  puts "Pin shapes against $reference_lef: [llength $pins] pins, $moved differ, listed in $work/pin_positions_$corner.txt"
+}
+
 # Check the arcs of the timing model
 # Every input of a group needs a setup and a hold arc, and every output a
 # clock-to-output arc, from its own clock.
-set library_cell [get_lib_cells ifd_$corner/ifd]
+set library_cell [get_lib_cells ${design}_$corner/$design]
 if {$library_cell eq ""} {
-  error "the timing model ifd_$corner defines no ifd"
+  error "the timing model ${design}_$corner defines no $design"
 }
 set arcs {}
 foreach arc_set [$library_cell timing_arc_sets] {

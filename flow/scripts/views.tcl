@@ -3,6 +3,10 @@
 source flow/scripts/libraries.tcl
 set build $::env(IFD_BUILD)
 set view $::env(IFD_VIEW)
+set design [expr {[info exists ::env(IFD_DESIGN)] ? $::env(IFD_DESIGN) : "ifd"}]
+if {$design ni {ifd ifd2}} {
+  error "IFD_DESIGN must be ifd or ifd2, not '$design'"
+}
 set views $build/views
 file mkdir $views
 
@@ -27,6 +31,10 @@ set timing_model [expr {$view in {slow fast}}]
 read_corner_libraries [list $corner]
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+set top [[ord::get_db_block] getName]
+if {$top ne $design} {
+  error "$build/6_final.odb holds $top, not $design"
+}
 
 # Drop the port drivers from the timing model
 # write_timing_model counts a driving cell into every arc, and the chip puts
@@ -60,8 +68,8 @@ if {$timing_model} {
 
 # Write the SDC of the mode
 if {!$timing_model} {
-  write_sdc -no_timestamp $views/ifd_$mode.sdc
-  puts "Wrote $views/ifd_$mode.sdc"
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  puts "Wrote $views/${design}_$mode.sdc"
   exit
 }
 
@@ -149,14 +157,14 @@ proc rewrite_chip_layers {path shapes} {
 
 # Write the views that do not depend on the corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/ifd.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set shapes [chip_layer_obstructions]
-  rewrite_chip_layers $views/ifd.lef $shapes
+  rewrite_chip_layers $views/$design.lef $shapes
   puts "Abstract keeps [llength $shapes] strap shapes of its own on M8 and M9"
-  write_verilog $views/ifd.v
+  write_verilog $views/$design.v
 }
 
 # Write the corner's parasitics and timing model
-file copy -force $spef $views/ifd_$corner.spef
-write_timing_model -library_name ifd_$corner -cell_name ifd $views/ifd_$corner.lib
+file copy -force $spef $views/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "Wrote the $corner views to $views"

@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef IFD_TOP
+`define IFD_TOP ifd
+`endif
+
 module ifd_scan_shift_tb #(
   parameter real CLK_LAG = 0.0
 );
@@ -35,7 +39,7 @@ module ifd_scan_shift_tb #(
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
 
-  ifd dut (
+  `IFD_TOP dut (
     .clk        (clk),
     .pclk       (pclk),
     .rst_n      (rst_n),

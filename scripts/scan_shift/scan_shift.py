@@ -92,7 +92,7 @@ def plain_name(name):
     return name.replace("\\", "")
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     """Return {plain name: (master, identifier as written)} for the top module."""
     instances = {}
     modules = []
@@ -106,8 +106,8 @@ def read_netlist(path):
             if match:
                 master, identifier = match.groups()
                 instances[plain_name(identifier.lstrip("\\"))] = (master, identifier)
-    if modules != ["ifd"]:
-        raise InputError(f"{path.name} holds modules {modules}, expected the flat module ifd alone")
+    if modules != [top]:
+        raise InputError(f"{path.name} holds modules {modules}, expected the flat module {top} alone")
     return instances
 
 
@@ -146,7 +146,7 @@ def prepare(arguments):
     say(f"chain list: lengths {' '.join(map(str, lengths))}")
 
     # Match the listed cells to the netlist
-    instances = read_netlist(Path(arguments.netlist))
+    instances = read_netlist(Path(arguments.netlist), arguments.top)
     say(f"netlist: {len(instances)} cells")
     for chain in chains:
         members = list(chain["cells"])
@@ -336,6 +336,7 @@ def main():
     prepare_parser.add_argument("--chains", required=True)
     prepare_parser.add_argument("--netlist", required=True)
     prepare_parser.add_argument("--work", required=True)
+    prepare_parser.add_argument("--top", default="ifd")
     prepare_parser.add_argument("--flow-home", required=True)
     prepare_parser.add_argument("--macro-modules", nargs="*", default=[])
     check_parser = commands.add_parser("check")

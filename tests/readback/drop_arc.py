@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Deliberate test bug: a dropped arc in the timing models
 
+import os
 import sys
 
-folder = sys.argv[1] if len(sys.argv) > 1 else "build/ifd/views"
+design = os.environ.get("IFD_DESIGN", "ifd")
+folder = sys.argv[1] if len(sys.argv) > 1 else f"build/{design}/views"
 pin, arc = 'pin("evt_tready")', "timing_type : hold_rising;"
 
 
@@ -20,7 +22,7 @@ def group_end(text, start):
 
 
 for corner in ("slow", "fast"):
-    path = f"{folder}/ifd_{corner}.lib"
+    path = f"{folder}/{design}_{corner}.lib"
     with open(path) as file:
         text = file.read()
 

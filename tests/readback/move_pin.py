@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # Deliberate test bug: a moved pin in the abstract
 
+import os
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/ifd/views/ifd.lef"
+design = os.environ.get("IFD_DESIGN", "ifd")
+path = sys.argv[1] if len(sys.argv) > 1 else f"build/{design}/views/{design}.lef"
 first, second = "bin_tdata[5]", "bin_tdata[6]"
 
 # Find the port shapes of both pins

@@ -1,5 +1,12 @@
 // Integration number wrap and count saturation test
 
+`ifndef IFD_TOP
+`define IFD_TOP ifd
+`endif
+`ifndef IFD_LANES
+`define IFD_LANES 1
+`endif
+
 module ifd_wrap_tb;
 
   // Register map
@@ -11,7 +18,7 @@ module ifd_wrap_tb;
   localparam logic [11:0] ADDR_FRAMES_SKIPPED = 12'h02C;
   localparam logic [11:0] ADDR_FRAMING_ERRORS = 12'h030;
   localparam logic [11:0] ADDR_HISTORY = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h1FD0_0101;
+  localparam logic [31:0] ID_VALUE = {16'h1FD0, 8'h01, 8'(`IFD_LANES)};
   localparam logic [31:0] STATUS_BUSY = 32'h0000_0010;
 
   localparam int BINS = 512;
@@ -59,7 +66,7 @@ module ifd_wrap_tb;
   logic         pslverr;
   logic [7:0]   scan_out;
 
-  ifd dut (
+  `IFD_TOP dut (
     .clk        (clk),
     .pclk       (pclk),
     .rst_n      (rst_n),
