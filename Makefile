@@ -38,7 +38,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan floorplan-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early proofs wrap-test \
+.PHONY: synth floorplan floorplan-image placed-image place cts clock-report slew-survey grt route eco final gds views views-commit signoff scan-shift layout-report check-layout ir-estimate early proofs wrap-test \
         readback cases cases-check model-test bench fourstate ci clean
 
 # Record LANES so that a change forces a new synthesis
@@ -69,6 +69,10 @@ floorplan-image: $(BUILD)/2_floorplan.png
 
 $(BUILD)/2_floorplan.png: $(BUILD)/2_floorplan.odb flow/scripts/floorplan_image.py
 	$(PYTHON_EXE) flow/scripts/floorplan_image.py $(BUILD)/2_floorplan.def $@
+
+# Small copy of the placement picture for the documents (ImageMagick)
+placed-image: $(BUILD)/3_place.odb
+	convert $(BUILD)/reports/3_place.png -resize 800x -colors 64 doc/images/$(DESIGN)_placed.png
 
 # Placement, from the floorplan's database
 place: $(BUILD)/3_place.odb

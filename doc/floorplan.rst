@@ -244,6 +244,112 @@ get no via there (PDN-0110 and PDN-0195 in the log).
 Taps are placed every 25 um in each row with the kit's TAPCELL, with a
 2 um halo around each SRAM.
 
+Two-lane derivative
+-------------------
+
+The derivative ``ifd2`` is the same block at two lanes, with six SRAMs.
+Its top module wraps ``ifd`` with ``LANES`` = 2 as ``u_ifd``. Synthesis
+dissolves that wrapper: ``flow/scripts/synth_keep.tcl`` flattens
+``u_ifd`` into ``ifd2`` and takes the ``u_ifd.`` prefix off every cell and
+wire name, so the units keep the instance names of the one-lane netlist
+(``u_regfile``, ``g_lane[0].u_lane``, ``g_lane[1].u_lane`` and so on). The
+floorplan, fence, scan and report scripts therefore find them with the
+same queries, and only the top module's name differs.
+
+The outline is derived by the same script from the two-lane synthesis of
+the frozen RTL (``make floorplan DESIGN=ifd2``, run ifd2-1) and is frozen
+from that run on, as the ``die_area_um2`` goal of the derivative's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Two-lane netlist
+   * - Cells after synthesis
+     - 70,623 cells, 11,180 flops, 9,235 um2
+   * - SRAMs
+     - 10,119 um2
+   * - Core height
+     - (9,235 + 10,119) / 0.52 = 37,219 um2 gives h = 135.34 um, which is
+       250.63 row pairs, rounded to 251 (135.54 um)
+   * - Core
+     - 275.40 x 135.54 um
+   * - Die
+     - 279.72 x 139.86 um (39,122 um2)
+   * - Utilization
+     - 51.8%
+
+The north row follows the two-lane order, west to east: SPG (MY), a
+23.0 um channel, CYC0 (MY), the lane fence between 5 um gaps, CYC1 (R0,
+pins facing the fence), HIST (MY, abutting CYC1 back to back), a 77.3 um
+channel for the correlation unit, and the MAT stack (R0) on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 14 22 26
+
+   * - SRAM
+     - Instance
+     - Orient
+     - Lower left (um)
+     - Pins face
+   * - SPG
+     - ``u_spectrogram``
+     - MY
+     - (2.16, 53.47)
+     - east
+   * - CYC0
+     - ``g_lane[0].u_lane``
+     - MY
+     - (41.88, 53.47)
+     - east, the fence
+   * - CYC1
+     - ``g_lane[1].u_lane``
+     - R0
+     - (117.04, 53.47)
+     - west, the fence
+   * - HIST
+     - ``u_history``
+     - MY
+     - (133.76, 53.47)
+     - east
+   * - MAT0
+     - ``u_correlation``
+     - R0
+     - (244.31, 90.72)
+     - west
+   * - MAT1
+     - ``u_correlation``
+     - R0
+     - (244.31, 43.87)
+     - west
+
+The fence keeps the one-lane growth factor of 1.4. The register file and
+both lanes come to 2,033 um2 after synthesis, so the region is
+2,033 x 1.4 / 0.70 / 84 = 48.4 um wide (4,069 um2) and starts at 50.0%.
+At one lane the fence grew by 1.25 from synthesis to the ECO (50.0% to
+62.6%), and the same growth would bring the two-lane fence to about
+62.5%, within the 70% limit. Placement in run ifd2-1 left it at 53.8%.
+
+The pins keep the one-lane block's coordinates, so the DFE abuts both
+blocks alike and the pin order file is the same. The floorplan script
+places the south pins at the one-lane pitch of 1.104 um from 4.812 um, and
+the west pins in the one-lane band from 14.16 um to 42.304 um. These fit
+inside the wider and taller two-lane core, and the south pins end about
+16 um short of its east end. Every signal pin of run ifd2-1's floorplan
+has the position and layer that it has in the released block's floorplan.
+
+The power grid is drawn by the same script for the larger die, with its
+M8 and M9 straps at the chip's 50 um pitch from the same origin. The
+sixth SRAM joins the macro grid like the others. The chip's feed points
+on the M9 straps gain a sixth VSS column at x = 264.66 um, and the
+derivative's sign-off configuration lists them. The scan-enable tree is
+built from the flop count at placement, so it grows with the added flops
+(run ifd2-1: 1,024 leaf, 128 branch and 16 trunk buffers for 11,180 scan
+flops), and the eight chains hold 1,397 or 1,398 flops each.
+
 Running the floorplan
 ---------------------
 
