@@ -18,6 +18,8 @@ CHAIN_SPREAD = 0.10
 SLVT_SHARE_PCT = 25.0
 TOP_SIGNAL_LEVEL = 7
 ORIENTATIONS = {"R0", "MY"}
+PIN_TOLERANCE_UM = 0.002
+ONE_LANE_ABSTRACT = ROOT / "views" / "ifd.lef"
 
 
 class InputError(Exception):
@@ -159,6 +161,43 @@ def read_chain_file(path):
     return lengths, ends
 
 
+def read_lanes(path):
+    text = path.read_text().strip()
+    if not text.isdigit() or not 1 <= int(text) <= 3:
+        raise InputError(f"{path}: cannot parse: {text}")
+    return int(text)
+
+
+def expected_srams(lanes):
+    srams = {
+        "u_spectrogram/u_spg.u_macro": "fakeram_256x128",
+        "u_history/u_hist.u_macro": "fakeram7_256x256",
+        "u_correlation/u_mat0.u_macro": "fakeram7_64x256",
+        "u_correlation/u_mat1.u_macro": "fakeram7_64x256",
+    }
+    for lane in range(lanes):
+        srams[f"g_lane[{lane}].u_lane/u_sram.u_macro"] = "fakeram_256x128"
+    return srams
+
+
+def read_abstract_pins(path):
+    text = path.read_text()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        if re.search(r"USE\s+(POWER|GROUND)\s*;", match.group(2)):
+            continue
+        shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", match.group(2))
+        if not shape:
+            raise InputError(f"{path}: no shape for pin {match.group(1)}")
+        pins[match.group(1)] = {
+            "layer": shape.group(1),
+            "box": [float(value) for value in shape.group(2, 3, 4, 5)],
+        }
+    if not pins:
+        raise InputError(f"{path}: no pins")
+    return pins
+
+
 def read_routing_settings(folder):
     settings = []
     for path in sorted(folder.glob("*.tcl")):
@@ -185,7 +224,7 @@ class Checks:
             self.failures += 1
 
 
-def check(facts, pin_order, chain_file, routing):
+def check(facts, pin_order, chain_file, routing, lanes, abstract):
     checks = Checks()
 
     utilization = facts["floorplan_utilization_pct"]
@@ -206,6 +245,17 @@ def check(facts, pin_order, chain_file, routing):
         checks.report("south strip keep-out", False, "no partial blockage along the south core edge")
 
     # SRAMs
+    # The one-lane level prints the set only when it fails, so that its
+    # output stays line for line as at release 1.0.
+    expected = expected_srams(lanes)
+    placed_srams = {macro["name"].replace("\\", ""): macro["master"] for macro in facts["macro"]}
+    missing_srams = sorted(name for name in expected if placed_srams.get(name) != expected[name])
+    extra_srams = sorted(set(placed_srams) - set(expected))
+    if lanes > 1 or missing_srams or extra_srams:
+        checks.report("SRAM set", not missing_srams and not extra_srams,
+                      f"{len(placed_srams)} placed, {len(expected)} expected at LANES = {lanes}, "
+                      f"{len(missing_srams)} missing or of the wrong master, {len(extra_srams)} unexpected "
+                      f"{' '.join(missing_srams + extra_srams)}")
     for macro in facts["macro"]:
         name = macro["name"]
         checks.report(f"orientation {name}", macro["orient"] in ORIENTATIONS
@@ -217,6 +267,8 @@ def check(facts, pin_order, chain_file, routing):
         if macro["fence_gap"] is not None:
             checks.report(f"fence gap {name}", macro["fence_gap"] >= FENCE_GAP_UM - 1e-3,
                           f"{macro['fence_gap']:.1f} um of rows before the fence (at least {FENCE_GAP_UM:.0f})")
+        elif name.replace("\\", "").startswith("g_lane["):
+            checks.report(f"fence gap {name}", False, f"pins {macro['side']}, not facing the lane fence")
 
     # Pins
     placed = {pin["name"]: pin for pin in facts["pin"]}
@@ -239,6 +291,28 @@ def check(facts, pin_order, chain_file, routing):
         checks.report(f"{edge} pin order", exact, f"{len(actual)} pins, {detail}")
     high = [pin["name"] for pin in facts["pin"] if pin["level"] > TOP_SIGNAL_LEVEL]
     checks.report("pin layers", not high, f"{len(high)} pins above M{TOP_SIGNAL_LEVEL}")
+
+    # Pins of the derivative at the one-lane block's coordinates
+    # West positions count from the die's north edge. The die's top is the
+    # core's top plus the bottom margin, since the floorplan centres the core.
+    if lanes > 1:
+        reference = abstract
+        die_top = core[3] + core[1]
+        moved = []
+        for name, pin in sorted(placed.items()):
+            shape = reference.get(name)
+            if shape is None or pin["layer"] != shape["layer"] or pin["edge"] not in ("south", "west"):
+                moved.append(name)
+                continue
+            if pin["edge"] == "south":
+                offset = pin["position"] - shape["box"][0]
+            else:
+                offset = (die_top - pin["position"]) - shape["box"][3]
+            if abs(offset) > PIN_TOLERANCE_UM:
+                moved.append(name)
+        checks.report("one-lane pin positions", not moved and len(placed) == len(reference),
+                      f"{len(placed) - len(moved)} of {len(reference)} pins at the coordinates of "
+                      f"{ONE_LANE_ABSTRACT.relative_to(ROOT)}, {len(moved)} moved {' '.join(moved[:4])}")
 
     # Fence
     fence = facts["fence"]
@@ -315,10 +389,12 @@ def main():
         pin_order = read_pin_order(ROOT / "flow" / "pin_order.txt")
         chain_file = read_chain_file(reports / "3_place_scan_chains.txt")
         routing = read_routing_settings(ROOT / "flow" / "scripts")
+        lanes = read_lanes(arguments.build / "lanes.txt")
+        abstract = read_abstract_pins(ONE_LANE_ABSTRACT) if lanes > 1 else None
     except (OSError, InputError) as error:
         print(f"FAIL  input: {error}")
         return 2
-    failures = check(facts, pin_order, chain_file, routing)
+    failures = check(facts, pin_order, chain_file, routing, lanes, abstract)
     print(f"{'FAIL' if failures else 'PASS'}  layout check: {failures} failed")
     return 1 if failures else 0
 

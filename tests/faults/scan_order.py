@@ -2,12 +2,15 @@
 # deliberate test bug for the scan shift simulation
 # Swaps cells 5 and 7 of chain 3 in the chain list, so the list no longer
 # gives the order of the routed netlist. Both are odd positions, so the
-# list stays consistent and only the simulation can see the swap.
+# list stays consistent and only the simulation can see the swap. Takes the
+# build folder, build/ifd unless given.
 
 import os
+import sys
 from pathlib import Path
 
-path = Path("build/ifd/reports/3_place_scan_chains.txt")
+build = sys.argv[1] if len(sys.argv) > 1 else "build/ifd"
+path = Path(build) / "reports" / "3_place_scan_chains.txt"
 times = path.stat()
 lines = path.read_text().splitlines(keepends=True)
 
