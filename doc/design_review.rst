@@ -201,3 +201,75 @@ Second review
      - ``framing``: sixteen clean integrations, the next abandoned at bin
        300 of its last frame with the pointer at slot 0, then a dump whose
        header shows that slot invalid
+
+Two-lane derivative
+-------------------
+
+The derivative ``ifd2`` was reviewed in the same way, against the released
+one-lane project and a two-lane synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-18
+     - The derivative could change the released block without a database
+       showing it: views written under the one-lane names, two-lane cases
+       written over ``tests/cases``, or an RTL change that equivalence
+       accepts but that changes the one-lane netlist.
+     - serious
+     - Every output of the derivative carries its name or its own folder
+       (``build/ifd2``, ``views/ifd2.*``, ``tests/cases/ifd2``). An RTL
+       change is taken only if the one-lane synthesis output stays
+       byte-equal. At a release commit both blocks are built from clean
+       clones, the one-lane block at fourteen threads, and its release
+       bars must pass there too.
+     - run one-1 (one-lane databases through global route equal to
+       release run rel-2's by ``cmp``), the one-lane views written by the
+       changed scripts from rel-2's database equal to the committed ones,
+       ``make cases-check`` for both levels; the release build of both
+       blocks has not been run
+   * - DR-19
+     - The bench can't override parameters, so a derivative named only in
+       the flow would be verified at one lane, and a wrapper's instance
+       prefix would break every unit query of the flow.
+     - serious
+     - ``ifd2`` wraps ``ifd`` at two lanes in ``rtl/ifd2/``, outside the
+       one-lane sources, with its own design description. Synthesis
+       dissolves the wrapper, so instance names stay as in 1.0.
+     - run ifd2-1 (synthesis log: wrapper dissolved, 124 names without
+       its prefix; floorplan log: six SRAMs and 15,523 fence members found
+       by the one-lane queries), run one-1 (one-lane synthesis output
+       unchanged)
+   * - DR-20
+     - Spreading the south pins over the wider core would move them under
+       the DFE (``evt_tready`` by 14.1 um).
+     - medium
+     - The derivative keeps the one-lane block's south and west pin
+       coordinates.
+     - run ifd2-1 floorplan (all 332 signal pins at rel-2's positions and
+       layers), and the read-back's pin comparison with the one-lane
+       abstract on ifd2-1's views
+   * - DR-21
+     - The outline could be edited after the freeze, and the floorplan
+       guide said the core height is rounded down while the script rounds
+       to the nearest row pair (250.63 pairs at two lanes).
+     - medium
+     - The outline is the script's, derived once from the two-lane
+       synthesis of the frozen RTL, and stands as the ``die_area_um2``
+       goal of the derivative. The guide now says "nearest".
+     - run ifd2-1 floorplan log (279.72 x 139.86 um), sign-off's goals
+       check in run ifd2-1
+   * - DR-22
+     - The fence's growth factor is shared with the released block, so
+       changing it for two lanes would narrow the one-lane fence.
+     - medium
+     - The factor stays 1.4, which gives the two-lane fence 48.4 um of
+       width and 50.0% density after synthesis.
+     - fence density in run ifd2-1: 53.8% at placement, 62.3% at global
+       route, and after the ECO (see the run's record)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run at one lane. Slack is at the slow corner for setup
+Each row is one flow run. Runs of the two-lane derivative carry its name, ``ifd2``, and every other run builds the one-lane block ``ifd``. Slack is at the slow corner for setup
 and at the fast corner for hold, with 5% OCV and 27 ps (setup) and 8 ps
 (hold) of uncertainty, from the stage's own report. Before the clock trees
 are built the clocks are ideal, so hold there means little. Overflow is the
@@ -314,6 +314,16 @@ records named in the last column give the cause and the fix.
      - n/a
      - 76,841
      - :doc:`release_trial`
+   * - one-1
+     - bfd5b58
+     - ``make grt`` (``ifd``) from a clean clone at 14 threads after the derivative's changes: every database through global route equal to rel-2's by ``cmp``
+     - -10.6
+     - -243.9
+     - +13.5
+     - 0
+     - n/a
+     - 76,841
+     - :doc:`one_lane_check`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds

@@ -83,6 +83,47 @@ commit f7d2cc0 with main-10's views and wrote `runs/signoff.csv`. Setup at
 SS came out 4.6 ps below main-9's and FF hold 1.9 ps below; both stay
 within their limits.
 
+## Two-lane derivative `ifd2`
+
+The chip also needs the block at the planned two lanes, as the derivative
+`ifd2` (release 1.1, beside 1.0): the same ports, clocks, modes, pin order
+and targets, built from the frozen RTL with `LANES` = 2 and six SRAMs (SPG,
+CYC0, CYC1, HIST, MAT0, MAT1). At two lanes a 16-offset sweep takes eight
+integrations. Its top module `ifd2` ([rtl/ifd2/ifd2.sv](rtl/ifd2/ifd2.sv))
+wraps `ifd`, which synthesis dissolves so that instance names stay as in
+1.0. It has its own design description
+([designs/ifd2.json](designs/ifd2.json)), sign-off configuration
+(`signoff/ifd2.toml`), cases (`tests/cases/ifd2`) and build folder
+(`build/ifd2`), and every make target takes `DESIGN=ifd2`. Its outline,
+derived once from the two-lane synthesis and frozen, is 279.72 x 139.86 um,
+and its pins stand where 1.0's do (see the floorplan guide, section
+Two-lane derivative).
+
+**`ifd2` is not signed off.** Its first full pass, run ifd2-1
+(`make signoff DESIGN=ifd2 THREADS=14` from a clean clone of commit
+bfd5b58, see [runs/ifd2_first.rst](runs/ifd2_first.rst)), is the source of
+the figures below, stage by stage. Run one-1 rebuilt the one-lane block
+from a clean clone of the same commit at fourteen threads, and every
+database through global route equals release 1.0's by `cmp` (see
+[runs/one_lane_check.rst](runs/one_lane_check.rst)).
+
+| Target | Limit | `ifd2` result | Status | Run |
+| --- | --- | --- | --- | --- |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | bench on `ifd2`, `workload` |
+| Sweep at two lanes | 16 offsets in 8 integrations | bit-exact against the model | met | bench on `ifd2`, `sweep` |
+| Line and branch coverage | 90% | 99.5% and 97.5% | met | bench on `ifd2` |
+| Mutants caught | 85% and 70% (control) | 90% and 75% | met | bench on `ifd2` |
+| Four-state simulation after reset | no unknown | 251 control signals known, 132 clock gates checked | met | `make fourstate DESIGN=ifd2` |
+| Outline | 2:1, 52% start | 279.72 x 139.86 um (39,122 um2), 51.8% at floorplan | frozen | ifd2-1 |
+| Pins | 1.0's coordinates | 332 of 332 signal pins at 1.0's position and layer | met | ifd2-1 floorplan |
+| Cells (ceiling 100,000) | | 70,623 synthesized, 88,430 after global route | | ifd2-1 |
+| Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 62.3% at global route | met so far | ifd2-1 |
+| Scan chains | 8, within 10% | 1,397 or 1,398 flops, 0.1% spread | met | ifd2-1 placement |
+| Setup at SS | 0 ps | +0.7 ps at placement, -16.2 ps at global route | open | ifd2-1 |
+| Hold at FF | 0 ps | +11.4 ps at global route | open | ifd2-1 |
+| Routing overflow | 0 | 0 at global route | met | ifd2-1 |
+| Everything after global route | | see the run record | open | ifd2-1 |
+
 ## RTL freeze
 
 The RTL is frozen at commit bca752f, the last commit that changed `rtl/`.
@@ -101,13 +142,36 @@ core 257.04 x 126.36 um, five SRAMs as in
 ## Building and testing
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. CI runs it on a clean checkout at the default four threads; its
-last run before commit 5e4160d, which added the mutant proofs (about 6 s),
-took 2,204 s.
+`make ci`. CI runs it on a clean checkout at the default four threads.
+`make ci` runs the model tests and the mutant proofs once, then starts the
+chain of each level, `ifd` and `ifd2`, in a make of its own, both at
+`THREADS` threads. Each chain runs the cases, the four-state simulation,
+the testbench with coverage and mutants, the flow through placement, the
+layout check and `signoff run --early`. Every line is tagged with its
+level, and the target fails if either chain fails (`CI_VARIANT_ifd` and
+`CI_VARIANT_ifd2` name the build folders).
+
+One level alone took 2,204 s in CI. A run of `.ci/run` on a clean clone
+of both levels side by side took 2,832 s while two fourteen-thread layout
+runs shared the machine. Placement takes the largest share at both
+levels, so CI stays above its 20-minute aim while it builds both levels
+through placement at four threads.
+
+| Part | `ifd` | `ifd2` |
+| --- | --- | --- |
+| model tests and mutant proofs, once | 9 s | |
+| cases and four-state simulation | 8 s | 14 s |
+| testbench, coverage and mutants | 368 s | 518 s |
+| synthesis | 406 s | 382 s |
+| floorplan | 142 s | 134 s |
+| placement | 1,151 s | 1,569 s |
+| layout report and check | 9 s | 10 s |
+| `signoff run --early` | 216 s | 196 s |
+| level | 2,300 s | 2,823 s |
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | the short checks: cases, model tests, four-state simulation, the mutant proofs (`make proofs`), testbench, coverage and mutants, the flow through placement, the layout check and `signoff run --early` |
+| `make ci` | the short checks on both levels: cases, model tests, four-state simulation, the mutant proofs (`make proofs`), testbench, coverage and mutants, the flow through placement, the layout check and `signoff run --early` |
 | `make synth` | ORFS synthesis, hierarchical down to the units |
 | `make floorplan`, `make place` | the project's floorplan and placement stages |
 | `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
@@ -124,10 +188,11 @@ took 2,204 s.
 | `make signoff` | everything from a clean checkout to GDS, then the views, their read-back, the final clock report, the scan shift, the four-state simulation, the wrap test and the full `signoff run` (`SIGNOFF_FLAGS=--record` to record it) |
 
 `THREADS` (default 4) sets the thread count of every stage, and a run
-repeats exactly only at a fixed count. `LANES` is 1, as settled at the first
-synthesis (see [runs/synth_lanes.rst](runs/synth_lanes.rst)).
+repeats exactly only at a fixed count. `DESIGN` (default `ifd`) names the
+level. `LANES` is 1 for `ifd`, as settled at the first synthesis (see
+[runs/synth_lanes.rst](runs/synth_lanes.rst)), and 2 for `ifd2`.
 
-Every stage writes its database under `build/ifd`. Make `build` a link to a
+Every stage writes its database under `build/ifd` or `build/ifd2`. Make `build` a link to a
 folder outside the checkout if you want the results to survive it.
 
 ## Tools
@@ -140,23 +205,25 @@ folder outside the checkout if you want the results to survive it.
 | Yosys with `read_slang` | synthesis |
 | Icarus Verilog 13 | four-state simulation |
 | Verilator | scan shift simulation |
-| SymbiYosys with Yices | the proofs behind the three surviving mutants (`tests/mutants/`) |
+| SymbiYosys with Yices | the proofs behind the surviving mutants (`tests/mutants/`) |
 | KLayout | GDS streaming |
+| ImageMagick (`convert`) | the small placement picture (`make placed-image`) |
 | Python 3 with pytest | reference model, case generator, checks |
 
 ## Repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file, and the two-lane wrapper in `rtl/ifd2/` |
 | `sim/` | simulation models of the SRAMs and the clock gate |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases (from `model/make_cases.py`), four-state test |
+| `tests/` | generated cases (from `model/make_cases.py`, two-lane ones in `tests/cases/ifd2`), four-state test |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings, pin order and the project's stage scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and limits |
+| `designs/` | the design description of `ifd2` (the one-lane block's is `design.json`) |
+| `signoff/` | the sign-off configurations and limits of both levels, and the pending list |
 | `views/` | the committed hand-off views (abstract LEF, Liberty at SS and FF), generated by `make views` |
 | `doc/` | specification, interface, floorplan, scan, verification, design review, integration |
 | `runs/` | the run table and records of the runs that decided something |
