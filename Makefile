@@ -181,7 +181,7 @@ ir-estimate: $(BUILD)/3_place.odb
 
 # Constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
-	signoff run $(CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS)
+	signoff run $(CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/early -j $(THREADS)
 
 # Sign-off's parasitics of the final database, in a run of their own
 $(BUILD)/final_parasitics/parasitics/SS.spef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
@@ -294,7 +294,7 @@ ci: model-test proofs
 	@status=$$(mktemp -d /tmp/ifd-ci.XXXXXX); \
 	$(foreach level,$(CI_LEVELS), \
 	  { start=$$(date +%s); \
-	    $(MAKE) ci-level DESIGN=$(level) FLOW_VARIANT=$(CI_VARIANT_$(level)) THREADS=$(THREADS) 2>&1; \
+	    $(MAKE) -j 2 ci-level DESIGN=$(level) FLOW_VARIANT=$(CI_VARIANT_$(level)) THREADS=$(THREADS) 2>&1; \
 	    code=$$?; \
 	    echo $$code > $$status/$(level); \
 	    echo "finished with status $$code after $$(($$(date +%s) - start)) s"; \
@@ -309,6 +309,9 @@ ci: model-test proofs
 	echo "ci: PASS on $(CI_LEVELS)"
 
 # One level's chain, for DESIGN
+# It runs with two jobs, so that the bench runs beside synthesis and
+# placement. The early check writes its report to a folder of its own, away
+# from the bench's.
 ci-level: cases-check fourstate bench check-layout early
 
 clean:
