@@ -56,6 +56,24 @@ case analysis as the flow does.
      - +11.4 ps
      - 88,430
      - 62.3%
+   * - Detailed route, 0 violations, 0 antenna violations
+     - 17:13 (104 min)
+     - -10.2 ps (-99.3 ps), sign-off SPEF
+     - +2.7 ps
+     - 
+     - 
+   * - ECO pass 1, functional session
+     - 17:22
+     - +4.3 ps (0), ECO estimate
+     - +11.0 ps
+     - 154 cells changed, 336 nets
+     - 62.4%
+   * - ECO pass 1, shift session at FF
+     - 17:25
+     - n/a (shift)
+     - +12.9 ps, nothing to repair
+     - 0 cells changed
+     - 62.4%
 
 Placement
 ---------
@@ -91,3 +109,16 @@ The route used 17.5% of the resources with no overflow and
 593,030 um of wire. Repair left -16.2 ps of setup, on paths from the
 input unit's correlation data into the correlation unit's sums, the same
 class of path as the one-lane block's, which the ECO closed there.
+
+Detailed route and the ECO
+--------------------------
+
+The detailed route ended with no violation after seven iterations
+(23,771 markers after the first), in 94 minutes of routing at a peak of
+33 GB. On sign-off's parasitics of its routes the worst setup path was
+-10.2 ps and the worst hold path +2.7 ps at FF. The first ECO pass
+changed 154 cells and 336 nets and left +4.3 ps of setup and +11.0 ps of
+hold on its own estimate. On the same parasitics the 319 port registers
+of ``clk`` lay within 35.1 ps of their mean arrival of 362.9 ps, inside
+the 44.4 ps window. The pass then routed every signal net again from the
+guides, from 17:25.

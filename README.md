@@ -153,9 +153,13 @@ level, and the target fails if either chain fails (`CI_VARIANT_ifd` and
 
 One level alone took 2,204 s in CI. A run of `.ci/run` on a clean clone
 of both levels side by side took 2,832 s while two fourteen-thread layout
-runs shared the machine. Placement takes the largest share at both
-levels, so CI stays above its 20-minute aim while it builds both levels
-through placement at four threads.
+runs shared the machine, with the parts below. Each level's bench now runs
+beside its synthesis and placement (two jobs per level), and `.ci/run` on
+a clean clone of commit 4af72cb with an empty HOME then took 2,532 s
+(`ifd` 2,137 s, `ifd2` 2,526 s) beside one fourteen-thread layout run.
+Synthesis and placement of `ifd2` at four threads alone take about
+2,000 s, so CI stays above its 20-minute aim while it builds both levels
+through placement.
 
 | Part | `ifd` | `ifd2` |
 | --- | --- | --- |
