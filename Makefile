@@ -280,9 +280,9 @@ wrap-test:
 	scripts/wrap_test.sh $(BUILD)/wrap
 
 # Short checks for every landing, on both levels
-# The model tests and the proofs run once. Each level's chain then runs in a
-# make of its own, both started together at THREADS threads each, with every
-# line tagged by its level. Both chains run to the end, and the target fails
+# The model tests run once, and the mutant proofs in the one-lane chain.
+# Each level's chain runs in a make of its own, both started together at
+# THREADS threads each, with every line tagged by its level. Both chains run to the end, and the target fails
 # if either fails. CI_VARIANT_ifd and CI_VARIANT_ifd2 name their build folders.
 CI_LEVELS := ifd ifd2
 CI_VARIANT_ifd ?= ifd
@@ -290,7 +290,7 @@ CI_VARIANT_ifd2 ?= ifd2
 
 .PHONY: ci-level
 
-ci: model-test proofs
+ci: model-test
 	@status=$$(mktemp -d /tmp/ifd-ci.XXXXXX); \
 	$(foreach level,$(CI_LEVELS), \
 	  { start=$$(date +%s); \
@@ -312,7 +312,7 @@ ci: model-test proofs
 # It runs with two jobs, so that the bench runs beside synthesis and
 # placement. The early check writes its report to a folder of its own, away
 # from the bench's.
-ci-level: cases-check fourstate bench check-layout early
+ci-level: cases-check fourstate bench check-layout early $(if $(filter ifd,$(DESIGN)),proofs)
 
 clean:
 	rm -rf $(BUILD)

@@ -246,37 +246,127 @@ since neither copy answers during the reset.
 Mutant survivors
 ----------------
 
-Three mutants of the sign-off's mutant run survive the testbench. Each is
-covered instead by a proof with SymbiYosys on its own unit, kept in
-``tests/mutants/``. The proofs read the RTL unchanged and bind their
-properties into it. ``make proofs`` (part of ``make ci``) runs
-``scripts/mutant_proofs.sh``, which runs each proof and then each on its
-bad input, and fails unless the three proofs end in ``DONE (PASS)`` and
-the three bad inputs in ``DONE (FAIL)``:
+A mutant that survives the bench either changes an output that no test
+reaches, and then needs a better test, or changes no output at all. Each
+survivor of the second kind is covered by a proof with SymbiYosys, kept in
+``tests/mutants/``. A proof reads the RTL unchanged, takes the units that
+the mutant's effect passes through, and leaves the outputs of every other
+unit free. A checker beside the unit as written models the mutant, and the
+proof shows that the difference never reaches a register or port that the
+rest of the block reads. The proofs share these models:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
+
+   * - File
+     - Model
+   * - ``clock_gate_latch.sv``
+     - The ASAP7 clock gate as a latch that is open while ``CLK`` is low.
+       Proofs with this model run with ``multiclock on``, so a gated
+       register loads exactly in the cycles whose enable is high.
+   * - ``clock_gate_open.sv``
+     - A gate that is always open, for the two output unit proofs, whose
+       properties read only flops on the ungated clock.
+   * - ``ram_free.sv``
+     - The three macros, with a read port that gives any value in any
+       cycle, because no property depends on what a macro holds.
+   * - ``clock_toggle.v``
+     - A clock that toggles at every step, so that an induction step
+       covers a fixed number of cycles.
+   * - ``clock_ratio.v``
+     - At least a given number of ``clk`` edges in every ``pclk`` period.
+   * - ``bin_stream_check.sv``
+     - The rules of the input unit's bin stream: the bins of a frame come
+       in order from bin 0 with the frame's flags, an integration starts
+       only after a bin 511 of a last frame or a token, with the other
+       parity, a token belongs to the open integration, and nothing comes
+       while the SRAM clear runs. The ``stream`` proof asserts them on the
+       input unit, and the proofs of the units behind it assume them.
+
+``make proofs`` (part of ``make ci``) runs ``scripts/mutant_proofs.sh``,
+which runs every proof and every bad input, four at a time, and prints
+each verdict as it arrives. It fails unless every proof ends in ``DONE
+(PASS)`` and every bad input in ``DONE (FAIL)``. A run that ends in
+neither (an error, a time-out of 1200 s, a missing ``sby``,
+``yices-smt2`` or ``yosys-abc``) fails the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
 
    * - Run
-     - Expected
+     - Mutant
+     - Proof
+     - Bad input, which must fail
    * - ``apb``
-     - ``apb.sby``: PASS by k-induction
-   * - ``dump_lock``, ``replaced``
-     - the two tasks of ``output.sby``: PASS by k-induction
-   * - ``apb_free_master``
-     - ``apb.sby`` with ``FREE_MASTER``, which drops the assumption that
-       the master lowers ``penable`` after ``pready``: FAIL
-   * - ``dump_lock_free_push``
-     - task ``dump_lock`` with ``FREE_END_PUSH``, which lets an end record
-       be queued during a dump: FAIL
-   * - ``replaced_mutant``
-     - task ``replaced`` on a copy of ``ifd_output.sv`` in which the
-       records-replaced count steps without saturating (mutant 107): FAIL
-       in the base case at step 2
+     - ``ifd`` 91
+     - ``apb.sby``
+     - ``apb_free_master``: a master that keeps ``penable`` high after
+       ``pready``
+   * - ``dump_lock``
+     - ``ifd`` 101, ``ifd2`` 6
+     - ``output.sby``, task ``dump_lock``
+     - ``dump_lock_free_push``: end records queued during a dump
+   * - ``replaced``
+     - ``ifd`` 107
+     - ``output.sby``, task ``replaced``
+     - ``replaced_mutant``: the records-replaced count without its
+       saturation
+   * - ``stream``
+     - all that assume the bin stream rules
+     - ``input.sby``
+     - ``stream_clear_beats``: an input unit that takes beats during the
+       SRAM clear
+   * - ``select_first``
+     - ``ifd2`` 5
+     - ``lane.sby``, task ``select_first``
+     - ``select_first_free_stream``: a bin stream without the rules
+   * - ``issue``, ``enable``, ``even_load``
+     - ``ifd2`` 96
+     - ``lane.sby``, tasks ``issue``, ``enable`` and ``even_load``
+     - ``issue_free_stream``: a bin stream without the rules.
+       ``enable_any_parity``: settings registers that load the lane enables
+       of both parities at every start. ``even_load_free_enable``: free
+       lane enables
+   * - ``read_data``
+     - ``ifd2`` 4
+     - ``spectrogram.sby``, task ``read_data``
+     - ``read_data_first_add``: a spectrogram that adds the old even entry
+       on a first frame too
+   * - ``codes``, ``history_reset``
+     - ``ifd2`` 104
+     - ``spectrogram.sby``, tasks ``codes`` and ``history_reset``
+     - ``codes_free_stream``: a bin stream without the rules.
+       ``history_free_codes``: free codes into the history unit
+   * - ``subband_open``
+     - ``ifd2`` 106
+     - ``correlation.sby``, task ``subband_open``
+     - ``subband_open_free_stream``: a bin stream without the rules
+   * - ``clear_write``
+     - ``ifd2`` 107
+     - ``correlation.sby``, task ``clear_write``
+     - ``clear_write_clear_beats``: the input unit of ``stream_clear_beats``
+   * - ``request``
+     - ``ifd2`` 101
+     - ``csr.sby``, task ``request``
+     - ``request_fast_pclk``: clocks in any ratio
 
-A proof that ends in neither (an error, a time-out of 600 s, a missing
-``sby`` or ``yices-smt2``) fails the script. All six took about 6 s here.
+The bad inputs that are copies of a unit are written by the script, each
+with one line changed, and the script stops if that line is not found.
+``apb``, ``dump_lock``, ``replaced``, ``stream`` and ``codes`` run
+k-induction with Yices, on invariants that the proof files assert beside
+the property where one step of induction needs them. The others run IC3
+with ABC (``abc pdr``). ``make proofs`` took 2 min 51 s and 3 min 20 s in
+two runs here. ``issue`` took the longest, 170 s and 199 s, and between
+170 s and 335 s in the six runs made while the proofs were written,
+because the time that IC3 needs varies from run to run and with the load
+on the machine. Every other run took 40 s or less. On a scratch copy in
+which ``request_fast_pclk`` kept five ``clk`` edges in every ``pclk``
+period, the script reported "request_fast_pclk ended in PASS, expected
+FAIL" and ended with "mutant-proofs: FAIL" and exit status 1.
+
+The three survivors of the one-lane block:
 
 .. list-table::
    :header-rows: 1
@@ -442,52 +532,133 @@ tests/faults/fourstate_clear_reset.sh``, ``make fourstate DESIGN=ifd2``
 ended with "fourstate: FAIL, error count 1169".
 
 The sign-off run took 8 min 2 s with 4 threads: design 16 s, bench 99 s,
-coverage 104 s and mutants 478 s. Eight mutants survive. Mutant 6,
-``dump_lock`` held at 0 in ``!dump_lock`` in the end record send of
-``u_output``, acts as the one-lane draw's mutant 101, which the
-``dump_lock`` proof covers (``scripts/mutant_proofs.sh`` gave the expected
-result in all six runs). Mutant 104 takes the reset term out of a history
-code lane's clock gate, which the four-state simulation catches: on a
-scratch copy without that term in every code lane's gate, ``make fourstate
-DESIGN=ifd2`` reported each gate latching X at the reset edge. Each of the
-other six changes only logic whose result no output reads:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 42 48
-
-   * - Mutant
-     - Change
-     - Why no output changes
-   * - 4
-     - SPG enabled in every cycle
-     - The extra reads are never registered, because the read-data
-       register loads only after a requested read.
-   * - 5
-     - ``select_first`` of a tail bin kept from bin 496
-     - Bin 496 and the tail bins belong to one frame and carry the same
-       flag.
-   * - 96
-     - ``even_load`` also on odd bins in lane 0
-     - The slot takes the held even half at the same edge, and
-       ``even_held`` and ``even_address`` are read only by assertions.
-   * - 101
-     - Address, data and direction captured in every idle cycle
-     - They are held from before the synchronized request rises, so the
-       capture at its rising edge takes the same values.
-   * - 106
-     - ``subband_open`` set on bins 1 to 7 of a sub-band instead of bin 0
-     - Bins arrive in order, so the sub-band is open at bin 7 either way,
-       and otherwise only an assertion reads it.
-   * - 107
-     - MAT cleared through all 256 clear cycles
-     - The extra writes put zeros into the same 64 words again, while no
-       integration or dump can run.
-
-No proof was written for these six, so they rest on the reasons above.
+coverage 104 s and mutants 478 s. Eight mutants survive, and none of them
+changes an output (see Survivors at two lanes).
 
 The one-lane bench was run again with the define in place (``signoff run
 signoff/ifd.toml --only lock,design,bench,coverage,mutants -j 4``, 5 min
 20 s). It passed with the figures of the release: lines and branches at
 99.5% and 97.5%, 30 of 30 mutants and 17 of 20 in control logic, and the
 same three survivors.
+
+Survivors at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight survivors of the two-lane draw change no output under any
+inputs, so no bench test can catch them. Each is covered by the runs of
+``make proofs`` given in the table (see Mutant survivors). The proofs take
+the units at ``LANES`` = 2 where the unit has the parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 48 16
+
+   * - Mutant
+     - Change
+     - Why no output changes
+     - Runs
+   * - 4
+     - ``read_request`` held at 1 in the SPG enable of ``u_spectrogram``,
+       so the macro also reads in idle cycles
+     - The macro output then differs after an idle cycle. The read data
+       register loads it only in the cycle after a read, when both agree,
+       and in reset. The proof follows every register that such a value
+       can reach and shows that no valid code and no word written back to
+       SPG carries it. Only the history's code lanes take codes without a
+       valid bin, in reset, and ``history_reset`` shows that no such value
+       reaches HIST.
+     - ``read_data``, ``history_reset``
+   * - 5
+     - ``tail_issue`` inverted in the load of ``select_first`` in
+       ``u_regfile``, so the flag loads in idle cycles and holds during the
+       tail
+     - The tail starts in the cycle after bin 511 arrives, and the issue
+       that bin 511 makes (of bin 496) loads the frame's flag. No other bin
+       is issued during the tail, so the held flag equals ``tail_first``. It differs only in idle cycles,
+       which the lane ignores. The proof shows ``issue_first`` equal at
+       every valid issue.
+     - ``select_first``
+   * - 6
+     - ``dump_lock`` held at 0 in ``!dump_lock`` of ``send_end`` in
+       ``u_output``
+     - The same change on the same line as the one-lane draw's mutant 101.
+       In the mutated netlists of both sign-off runs the mutant forces the
+       ``!dump_lock`` input of ``send_end`` to 1, and ``send_event`` keeps
+       its own inverter of ``dump_lock``. The output unit has no
+       parameter, and its assumption, that no end record is queued during
+       a dump, holds at two lanes for the same reason.
+     - ``dump_lock``
+   * - 96
+     - ``~add_tag.bin[0]`` held at 1 in ``even_load`` of lane 0, so the held
+       even half also loads on odd bins
+     - The extra load comes when a slot takes the word, and the slot gets
+       the old even half. The proofs show that every pushed odd bin comes
+       right after its even bin, with the lane enable unchanged in between,
+       so the even half is loaded again before every push.
+     - ``issue``, ``enable``, ``even_load``
+   * - 101
+     - ``request`` inverted in ``request && !request_seen`` of ``u_csr``, so
+       address, direction and data load in idle cycles and not when the
+       request rises
+     - The APB slave sets them with ``apb_req`` and holds them while it is
+       high, so the last idle cycle before the synchronized request rises
+       takes the same values. An access that rises in the first cycles
+       after a core reset is refused while the SRAM clear runs. The proof
+       needs ``clk`` at least as fast as ``pclk`` and runs with five
+       ``clk`` edges in every ``pclk`` period, as the specified 1.125 GHz
+       and 200 MHz give.
+     - ``request``
+   * - 104
+     - The reset term of lane 9's clock gate in ``u_history`` held at 0
+     - The lane's code register keeps its value through reset instead of
+       loading. A HIST word is written only at a bin whose 32 lanes all
+       hold codes of bins since the reset, so that value never reaches the
+       macro.
+     - ``codes``, ``history_reset``
+   * - 106
+     - ``part_index[2:0] == 3'd0`` inverted in ``subband_open`` of
+       ``u_correlation``, so the flag sets on bins 1 to 7 and stays set
+       after bin 7
+     - The bins of a frame arrive in order from bin 0, so the flag is set
+       at every bin 7 either way, and it is read only through
+       ``subband_done``. The proof shows ``subband_done`` equal in every
+       cycle.
+     - ``subband_open``
+   * - 107
+     - ``clear_addr[7:6] == 2'b00`` held at 1 in ``clear_write`` of
+       ``u_correlation``, so the MAT clear writes in all 256 clear cycles
+     - The extra writes put zeros into words that the same clear has
+       already cleared, while no other access runs. The proof follows any
+       one word and the registers behind the read port: every read finds
+       the same word, and every sum written and every dump beat carries the
+       same read data.
+     - ``clear_write``
+
+Mutant 104 was at first counted as caught by the four-state simulation. On
+a scratch copy of the RTL with this change in lane 9 alone,
+``IFD_DESIGN=ifd2 scripts/fourstate.sh`` with ``RTL_DIR`` set to the
+copy failed with error
+count 4: the gate of lane 9 latched X at the first of the four reset edges
+and 0 at the other three, where every gate must be open. No other check
+of that run failed. The four-state check therefore flags the mutant by its
+rule on clock gates in reset, not by an output, and it is not part of the
+sign-off's mutant run. The bench runs in two states, and by the proof no
+output can show the mutant.
+
+The bench, coverage and mutant checks were run again with the proofs in
+place (``signoff run signoff/ifd2.toml --only
+lock,design,bench,coverage,mutants -j 4``, 6 min 19 s). The bench files
+and cases are the same, and so are the results: 12 of 12 runs pass, lines
+and branches at 99.5% and 97.5%, 27 of 30 mutants and 15 of 20 in control
+logic caught, and the same eight survivors. The sign-off's own equivalence
+proofs ended without a verdict on all eight, at a time or frame limit, so
+the sign-off still counts them as survivors. ``make cases-check`` passed
+for both levels, and ``make proofs`` gave all 28 runs as expected.
+
+Two points stay open. The proof of mutant 6, like that of the one-lane
+mutant 101, assumes that no end record is queued during a dump. That
+rests on the input unit holding every start while a dump is armed and on
+the end records leaving in the order of their integrations, and it is not
+proved. The proof of mutant 101 holds only for a ``clk`` at least as fast
+as ``pclk``, which the interface guide's clocks give but no check of the
+block enforces.
