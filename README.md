@@ -112,17 +112,18 @@ database through global route equals release 1.0's by `cmp` (see
 | Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | bench on `ifd2`, `workload` |
 | Sweep at two lanes | 16 offsets in 8 integrations | bit-exact against the model | met | bench on `ifd2`, `sweep` |
 | Line and branch coverage | 90% | 99.5% and 97.5% | met | bench on `ifd2` |
-| Mutants caught | 85% and 70% (control) | 90% and 75% | met | bench on `ifd2` |
+| Mutants caught | 85% and 70% (control) | 90% and 75%; each of the eight survivors has a proof that it changes no output (`make proofs`) | met | bench on `ifd2` |
 | Four-state simulation after reset | no unknown | 251 control signals known, 132 clock gates checked | met | `make fourstate DESIGN=ifd2` |
 | Outline | 2:1, 52% start | 279.72 x 139.86 um (39,122 um2), 51.8% at floorplan | frozen | ifd2-1 |
 | Pins | 1.0's coordinates | 332 of 332 signal pins at 1.0's position and layer | met | ifd2-1 floorplan |
 | Cells (ceiling 100,000) | | 70,623 synthesized, 88,430 after global route | | ifd2-1 |
-| Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 62.3% at global route | met so far | ifd2-1 |
+| Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 62.3% at global route, 62.4% after ECO pass 1 | met so far | ifd2-1 |
 | Scan chains | 8, within 10% | 1,397 or 1,398 flops, 0.1% spread | met | ifd2-1 placement |
-| Setup at SS | 0 ps | +0.7 ps at placement, -16.2 ps at global route | open | ifd2-1 |
-| Hold at FF | 0 ps | +11.4 ps at global route | open | ifd2-1 |
-| Routing overflow | 0 | 0 at global route | met | ifd2-1 |
-| Everything after global route | | see the run record | open | ifd2-1 |
+| Setup at SS | 0 ps | -10.2 ps after detailed route on sign-off's parasitics, +4.3 ps after ECO pass 1 (its estimate) | open | ifd2-1 |
+| Hold at FF | 0 ps, +6 ps for flat timing | +2.7 ps after detailed route on sign-off's parasitics, +11.0 ps after ECO pass 1 (its estimate); shift +12.9 ps | open | ifd2-1 |
+| Port registers against the mean arrival | 44.4 ps | 35.1 ps at SS on the detailed route's parasitics | met so far | ifd2-1 ECO |
+| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route | met so far | ifd2-1 |
+| GDS, DRC, LVS, IR drop, views, sign-off | | not reached yet | open | ifd2-1 |
 
 ## RTL freeze
 
@@ -233,6 +234,33 @@ folder outside the checkout if you want the results to survive it.
 | `runs/` | the run table and records of the runs that decided something |
 
 ## Open items
+
+- **`ifd2` first pass unfinished.** Run ifd2-1 had routed the derivative
+  and made the ECO's first placement pass when this README was written.
+  Its second ECO pass, final stage, GDS, views, their read-back at SS and
+  FF, the final clock report, scan shift and the full `signoff run` in
+  both modes are still to come, so `ifd2` has no routed GDS, no sign-off
+  verdict and no static IR figure yet (see
+  [runs/ifd2_first.rst](runs/ifd2_first.rst)).
+- **`ifd2` placement IR screen.** The placement estimate of the clean
+  two-lane block reads 8.23% on VDD against the 8% screen set for the
+  one-lane block's 7.1%, at the tool's default activity, so the planted
+  weak grid of the IR fault can't be told apart (`signoff/pending`).
+  Sign-off's IR at the workload power has not been run on `ifd2`.
+- **`ifd2` port register of `scan_in[0]`.** At the clock-tree stage the
+  first flop of chain 0, `u_spectrogram/g_entry[1].odd_half[1]` in a gated
+  spectrogram tree, lies 56.3 ps from the mean arrival against 44.4 ps, so
+  the planted clock-port fault can't be told apart there
+  (`signoff/pending`). On sign-off's parasitics of the detailed route,
+  the ECO read every port register within 35.1 ps.
+- **`ifd2` hold repair at the clock-tree stage.** Hold repair stopped with
+  RSZ-0064 at -62.6 ps on scan inputs behind a register-file branch that
+  arrives 124 ps later than its scan neighbour's. Global route repaired it
+  to +11.4 ps, and the ECO read +2.7 ps before its repair.
+- **CI time.** Both levels side by side take about 42 minutes against the
+  20-minute aim, most of it in the two-lane synthesis and placement.
+- **Release 1.1.** The release build of both blocks from clean clones
+  with `--release` has not been run, and `views/` holds no `ifd2` views.
 
 - **Release bars' RTL reading.** Runs relcheck and relcheck2 (signoff
   1.6d, `--release` on main-9's build) failed `rtl:random` alone: their
