@@ -74,6 +74,30 @@ case analysis as the flow does.
      - +12.9 ps, nothing to repair
      - 0 cells changed
      - 62.4%
+   * - ECO pass 1, route from the guides, 0 violations
+     - 19:12 (99 min)
+     - 
+     - 
+     - every signal net
+     - 
+   * - ECO pass 2, functional session
+     - 19:21
+     - +0.2 ps (0) before, sign-off SPEF of pass 1's routes; +4.2 ps after
+     - +6.8 ps before, +11.0 ps after
+     - 18 cells changed, 36 nets
+     - 62.4%
+   * - ECO pass 2, shift session at FF
+     - 19:23
+     - n/a (shift)
+     - +13.0 ps, nothing to repair
+     - 0 cells changed
+     - 62.4%
+   * - ECO pass 2, route from the guides
+     - running
+     - 
+     - 
+     - every signal net
+     - 
 
 Placement
 ---------
@@ -122,3 +146,23 @@ hold on its own estimate. On the same parasitics the 319 port registers
 of ``clk`` lay within 35.1 ps of their mean arrival of 362.9 ps, inside
 the 44.4 ps window. The pass then routed every signal net again from the
 guides, from 17:25.
+
+The first pass's route from the guides took 99 minutes and ended with no
+violation. On sign-off's parasitics of those routes the second pass read
++0.2 ps of setup and +6.8 ps of hold, and its repair of 18 cells and 36
+nets left +4.2 ps and +11.0 ps on its own estimate. The 319 port
+registers lay within 35.9 ps of their mean arrival. Its route from the
+guides started at 19:22.
+
+Not reached yet
+---------------
+
+When this record was written the second pass was routing. The final
+stage, the GDS, the views and their read-back at SS and FF, the final
+clock report, the scan shift of the routed netlist, the four-state
+simulation, the wrap test and the full ``signoff run`` of both modes had
+not run, so the run has no sign-off figure for timing, IR drop, DRC or
+LVS. The clone was moved forward from bfd5b58 while it ran, to commits
+whose layout-stage inputs equal bfd5b58's (only the views, read-back,
+scan-shift, layout-check, fault and document files changed), so the
+stages after the ECO run the current scripts.

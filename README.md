@@ -119,10 +119,10 @@ database through global route equals release 1.0's by `cmp` (see
 | Cells (ceiling 100,000) | | 70,623 synthesized, 88,430 after global route | | ifd2-1 |
 | Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 62.3% at global route, 62.4% after ECO pass 1 | met so far | ifd2-1 |
 | Scan chains | 8, within 10% | 1,397 or 1,398 flops, 0.1% spread | met | ifd2-1 placement |
-| Setup at SS | 0 ps | -10.2 ps after detailed route on sign-off's parasitics, +4.3 ps after ECO pass 1 (its estimate) | open | ifd2-1 |
-| Hold at FF | 0 ps, +6 ps for flat timing | +2.7 ps after detailed route on sign-off's parasitics, +11.0 ps after ECO pass 1 (its estimate); shift +12.9 ps | open | ifd2-1 |
-| Port registers against the mean arrival | 44.4 ps | 35.1 ps at SS on the detailed route's parasitics | met so far | ifd2-1 ECO |
-| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route | met so far | ifd2-1 |
+| Setup at SS | 0 ps | -10.2 ps after detailed route and +0.2 ps after ECO pass 1, on sign-off's parasitics; +4.2 ps after ECO pass 2's placement (its estimate) | open | ifd2-1 |
+| Hold at FF | 0 ps, +6 ps for flat timing | +2.7 ps after detailed route and +6.8 ps after ECO pass 1, on sign-off's parasitics; +11.0 ps after ECO pass 2's placement (its estimate); shift +13.0 ps | open | ifd2-1 |
+| Port registers against the mean arrival | 44.4 ps | 35.9 ps at SS on ECO pass 1's parasitics | met so far | ifd2-1 ECO |
+| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after ECO pass 1's route | met so far | ifd2-1 |
 | GDS, DRC, LVS, IR drop, views, sign-off | | not reached yet | open | ifd2-1 |
 
 ## RTL freeze
@@ -158,9 +158,12 @@ runs shared the machine, with the parts below. Each level's bench now runs
 beside its synthesis and placement (two jobs per level), and `.ci/run` on
 a clean clone of commit 4af72cb with an empty HOME then took 2,532 s
 (`ifd` 2,137 s, `ifd2` 2,526 s) beside one fourteen-thread layout run.
-Synthesis and placement of `ifd2` at four threads alone take about
-2,000 s, so CI stays above its 20-minute aim while it builds both levels
-through placement.
+With the mutant proofs moved into the one-lane chain, `.ci/run` on a
+clean clone of commit 1a149f8 with an empty HOME passed in 2,011 s (`ifd`
+1,638 s, `ifd2` 2,009 s), again beside one fourteen-thread layout run.
+Synthesis and placement of `ifd2` at four threads take most of that, so
+CI stays above its 20-minute aim while it builds both levels through
+placement.
 
 | Part | `ifd` | `ifd2` |
 | --- | --- | --- |
@@ -235,9 +238,9 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **`ifd2` first pass unfinished.** Run ifd2-1 had routed the derivative
-  and made the ECO's first placement pass when this README was written.
-  Its second ECO pass, final stage, GDS, views, their read-back at SS and
+- **`ifd2` first pass unfinished.** Run ifd2-1 had routed the derivative,
+  routed the ECO's first pass and made the second pass's repairs when this
+  README was written. The second pass's route, the final stage, GDS, views, their read-back at SS and
   FF, the final clock report, scan shift and the full `signoff run` in
   both modes are still to come, so `ifd2` has no routed GDS, no sign-off
   verdict and no static IR figure yet (see
