@@ -324,6 +324,16 @@ records named in the last column give the cause and the fix.
      - n/a
      - 76,841
      - :doc:`one_lane_check`
+   * - ifd2-1 (``ifd2``)
+     - bfd5b58, moved forward to 5d2d900 with equal layout inputs
+     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; unfinished, in the ECO's second route when recorded
+     - +0.2 (sign-off SPEF of ECO pass 1)
+     - 0
+     - +6.8 (same)
+     - 0
+     - 0 (router)
+     - 88,430 (global route)
+     - :doc:`ifd2_first`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds
