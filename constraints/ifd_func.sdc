@@ -111,11 +111,38 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -to 
 # Skip the hold check, as pclk is asynchronous to clk
 set_false_path -hold -from [get_clocks pclk] -to $core_capture
 
-# Acknowledge, core_ready, held read data and error into the APB side
-# The acknowledge and core_ready enter the pclk domain through ifd_sync, and
-# the read data and error stay held while the acknowledge is high.
-set apb_capture [capture_pins [all_registers -clock clk -output_pins] pclk]
-# Bound the acknowledge, core_ready and the held fields into the APB side
+# Acknowledge and core_ready into the APB side
+# Both enter the pclk domain through ifd_sync.
+set response_registers {}
+foreach register [all_registers -clock clk] {
+  if {[regexp {(^|[./])u_csr[./]core_(rdata\\?\[[0-9]+\\?\]|slverr)\$} [get_full_name $register]]} {
+    lappend response_registers $register
+  }
+}
+if {[llength $response_registers] != 33} {
+  error "expected 33 read data and error registers, found [llength $response_registers]"
+}
+set response_capture [capture_pins [get_pins -of_objects $response_registers -filter "direction == output"] pclk]
+set response_names [lmap pin $response_capture {get_full_name $pin}]
+set apb_capture {}
+foreach pin [capture_pins [all_registers -clock clk -output_pins] pclk] {
+  if {[get_full_name $pin] ni $response_names} {
+    lappend apb_capture $pin
+  }
+}
+# Bound the acknowledge and core_ready
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to $apb_capture
 # Skip the hold check, as clk is asynchronous to pclk
 set_false_path -hold -from [get_clocks clk] -to $apb_capture
+
+# Read data and error into the APB side
+# They load a clk period before core_ack rises, and the APB side takes them
+# from the response synchronizer at the edge where the acknowledge's second
+# stage first reads high. Bound them to half a clk period with the clock
+# latency counted at both ends, so that they reach the first stage before the
+# acknowledge can reach its own, whatever the skew between their launching
+# flops.
+set response_delay [expr {$crossing_delay / 2.0}]
+set_max_delay $response_delay -from $response_registers -to $response_capture
+# Skip the hold check, as clk is asynchronous to pclk
+set_false_path -hold -from $response_registers -to $response_capture

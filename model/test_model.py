@@ -235,7 +235,7 @@ def test_dump_header_before_waiting_copy():
     assert model.generation == 1
 
 
-def test_status_bit4_stays_once_count_stops():
+def test_status_bit4_falls_once_count_stops():
     model = quiet_model()
     model.counters["integrations"] = COUNT_LIMIT - 1
     model.beat(0, True)
@@ -244,7 +244,7 @@ def test_status_bit4_stays_once_count_stops():
             model.beat(0, position == BINS - 1)
         model.idle(400)
         status = model.status(model.tick)
-        assert (status >> 4) & 1 == frame
+        assert (status >> 4) & 1 == 0
     assert model.counters["integrations"] == COUNT_LIMIT
 
 

@@ -244,6 +244,7 @@ module ifd #(
     .dump_take              (dump_take),
     .dump_active            (dump_active),
     .classifier_idle        (classifier_idle),
+    .end_push               (end_push),
     .hist_pointer           (hist_pointer),
     .hist_valid             (hist_valid),
     .count_integrations     (count_integrations),

@@ -114,12 +114,15 @@ module ifd_classifier
 
   // Records
   logic        integration_open;
+  logic        band_last;
   logic        open_next;
+  logic        end_next;
   logic [7:0]  generation;
   logic [7:0]  event_count;
   logic        end_pending;
   logic        end_pending_abandoned;
   logic        end_pending_parity;
+  logic [7:0]  end_pending_generation;
   logic [2:0]  lane_enables;
   logic [14:0] lane_offsets;
 
@@ -369,6 +372,7 @@ module ifd_classifier
     if (match_valid || match_abort) begin
       end_pending_abandoned <= match_abort;
       end_pending_parity <= match_parity;
+      end_pending_generation <= generation;
     end
   end
 
@@ -381,7 +385,7 @@ module ifd_classifier
       event_count <= '0;
     end else begin
       event_push <= match_valid && match_found;
-      end_pending <= (match_valid && match_subband == 6'(SUBBANDS - 1)) || match_abort;
+      end_pending <= end_next;
       end_push <= end_pending;
       if (end_pending) begin
         event_count <= '0;
@@ -395,17 +399,25 @@ module ifd_classifier
     if (end_pending) begin
       end_abandoned <= end_pending_abandoned;
       end_integ <= act_integ[16*end_pending_parity +: 16];
-      end_generation <= generation;
+      end_generation <= end_pending_generation;
       end_event_count <= event_count;
       end_k <= act_k[4*end_pending_parity +: 4];
     end
   end
 
+  assign end_next = (match_valid && match_subband == 6'(SUBBANDS - 1)) || match_abort;
+
   // Open the integration at its first compare, not at its first lane beat.
   // At k = 0 with back-to-back frames the next integration's lane beats
   // follow the last ones without a gap, and only the compares leave a few
   // cycles free for a table copy.
-  assign open_next = !end_pending && (integration_open || band_done || band_abort);
+  //
+  // Close it at its last compare or its abort token. The abort token of the
+  // next integration can follow one or two cycles behind that, while the end
+  // record is still in the match stage, so the records carry their own
+  // generation and the table stays until the last token has left.
+  assign band_last = band_abort || (band_done && band_subband == 6'(SUBBANDS - 1));
+  assign open_next = (integration_open || band_done || band_abort) && !band_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -413,7 +425,8 @@ module ifd_classifier
       classifier_idle <= 1'b0;
     end else begin
       integration_open <= open_next;
-      classifier_idle <= !open_next && !(code_valid && code_bin[2:0] == 3'd7);
+      classifier_idle <= !open_next && !(code_valid && code_bin[2:0] == 3'd7)
+                       && !band_done && !band_abort && !end_next;
     end
   end
 
@@ -430,7 +443,8 @@ module ifd_classifier
       assert (!(pop && fill == '0));
       assert (!(flush && push));
       assert (!(spg_valid && spg_abort));
-      assert (!(end_pending && (band_done || band_abort || match_valid)));
+      assert (!(end_pending && (band_done || match_valid)));
+      assert (!(classifier_idle && (band_done || match_valid || match_abort || end_pending)));
       for (int lane = 1; lane < LANES; lane++) begin
         assert (cyc_valid[lane] == cyc_valid[0]);
         assert (cyc_abort[lane] == cyc_abort[0]);

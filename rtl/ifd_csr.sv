@@ -27,6 +27,7 @@ module ifd_csr
   input  logic                   dump_take,
   input  logic                   dump_active,
   input  logic                   classifier_idle,
+  input  logic                   end_push,
   input  logic [3:0]             hist_pointer,
   input  logic [15:0]            hist_valid,
   input  logic [15:0]            count_integrations,
@@ -432,21 +433,18 @@ module ifd_csr
   end
 
   // Count integrations that have started and not yet ended
-  //
-  // An end shows as a step of the integrations-ended count. That count stops at 65535, so past
-  // that point the flag stays high once an integration has started.
-  logic       ended_seen;
+  logic       end_queued;
   logic [1:0] open_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ended_seen <= 1'b0;
+      end_queued <= 1'b0;
       open_count <= '0;
     end else begin
-      ended_seen <= count_integrations[0];
-      if (integ_start && (count_integrations[0] == ended_seen) && (open_count != 2'd3)) begin
+      end_queued <= end_push;
+      if (integ_start && !end_queued && (open_count != 2'd3)) begin
         open_count <= open_count + 2'd1;
-      end else if (!integ_start && (count_integrations[0] != ended_seen) && (open_count != 2'd0)) begin
+      end else if (!integ_start && end_queued && (open_count != 2'd0)) begin
         open_count <= open_count - 2'd1;
       end
     end

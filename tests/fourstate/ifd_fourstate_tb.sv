@@ -370,7 +370,7 @@ module ifd_fourstate_tb #(
     `KNOWN(u_csr.table_pending);
     `KNOWN(u_csr.table_generation);
     `KNOWN(u_csr.table_active);
-    `KNOWN(u_csr.ended_seen);
+    `KNOWN(u_csr.end_queued);
     `KNOWN(u_csr.open_count);
     for (int i = 0; i < 16; i++) begin
       `KNOWN_AT(i, u_csr.staged_offset[i]);
