@@ -125,7 +125,7 @@ it is low.
        the clear has finished, and an access in flight may complete or
        fail, depending on whether the core's acknowledge crossed back first.
    * - ``presetn``
-     - one ``pclk`` cycle
+     - two ``pclk`` cycles
      - The APB interface only. ``pready`` is low while it is in reset.
      - The core keeps running, and settings, tables, dumps and
        integrations are unchanged. The first access after the reset waits

@@ -149,6 +149,12 @@ once, at its bin 0, and none of its beats reach the units. Frames are
 skipped only while a dump is armed or an abandoned record waits to be sent.
 Frames that arrive out of sync are not counted as skipped.
 
+A bin 0 can start an integration if it is at the pins in the cycle after
+the one in which the abandoned record is accepted, or after the one in
+which the dump's last beat leaves for the output registers. With the port
+free, that is the cycle in which the last beat first shows at
+``evt_tvalid``. A bin 0 one cycle earlier is skipped.
+
 An integration ends cleanly when the bin 511 of its last frame is taken. A
 framing error in a frame that belongs to a running integration abandons it,
 and this includes a TLAST on bin 0 of one of its later frames. Every unit
@@ -160,7 +166,9 @@ first history word of the last frame has been written (bin 31) leaves the
 slot invalid with part of its words overwritten, and an earlier error leaves
 the slot as it was. The matrices keep every sub-band sum that was
 written before the error, so a dump after an abandoned integration carries a
-mix of that integration's partial sums and older ones.
+mix of that integration's partial sums and older ones. History word w counts
+as written once bin 32w + 31 of the last frame has been taken, and the
+matrix sum of sub-band s once bin 8s + 7 of the frame has been taken.
 
 Record stream
 -------------
@@ -250,15 +258,17 @@ The bits of each record type follow. Bits not listed are zero.
 
 The generation of an integration is taken at its first class table compare,
 that is sub-band 0 of its last frame. An integration that is abandoned before
-that point has no events, and its record carries the generation in use when
-the abandon reached the classifier.
+that point has no events, and its record carries a generation that was in
+use at some moment between its framing error and the queueing of the record.
+A dump after such a record can therefore carry a newer generation in its
+header than the record does.
 
 The five counts are free-running from the core reset, 16 bits wide, and
-stop at 65535. They are sampled when the record is queued, which is some
-tens of cycles after the integration's last bin, so they include whatever
-was counted in between. A record that replaces another carries every count
-of the one it replaced, and the count of replaced records includes the
-replacement being made.
+stop at 65535. They are sampled when the record is queued, at most 30
+cycles after the integration's last bin, or the beat with its framing error,
+is at the pins, so they include whatever was counted in between. A record
+that replaces another carries every count of the one it replaced, and the
+count of replaced records includes the replacement being made.
 
 .. list-table:: Counts
    :header-rows: 1
@@ -310,10 +320,11 @@ APB
 The slave follows APB3 with wait states. The request crosses to the core
 clock and the response crosses back, each through a two-flop synchronizer.
 With the specified clocks an access therefore has four wait states when the
-slave is idle, and five when it follows the previous access with no idle
-cycle between them. An access that the slave refuses because it already
-sees the core in reset or clearing its memories has one wait state. An
-access always completes, whatever the bin stream or the record stream do.
+slave is idle or the previous access was refused, and five when it follows
+a served access with no idle cycle between them. An access that the slave
+refuses because it already sees the core in reset or clearing its memories
+has one wait state. An access always completes, whatever the bin stream or
+the record stream do.
 
 An access ends with ``pslverr`` and changes nothing when:
 
@@ -482,15 +493,16 @@ of the integration that takes the dump until the dump's last beat has left
 for the output registers, and frames that arrive meanwhile are skipped and
 counted.
 
-A write takes effect in the core during its access, at least two ``pclk``
-cycles before ``pready`` rises. The block's decisions are made when a beat
-reaches the input register, one cycle after the pins. For a bench this means
-the following. A COMMIT whose access has completed before bin 0 of a frame
-is at the pins is used if that frame starts an integration. A DUMP whose
-access has completed before an integration's last bin is at the pins is
-taken at that integration's end. An EXPONENT write that has completed before
-bin 0 of a frame applies to that frame. An access still in progress at that
-point can fall on either side, and a bench must not depend on which.
+A read or write takes effect in the core during its access, at least two
+``pclk`` cycles before ``pready`` rises. The block's decisions are made when
+a beat reaches the input register, one cycle after the pins. For a bench
+this means the following. A COMMIT whose access has completed before bin 0
+of a frame is at the pins is used if that frame starts an integration. A
+DUMP whose access has completed before an integration's last bin is at the
+pins is taken at that integration's end. An EXPONENT write that has
+completed before bin 0 of a frame applies to that frame. An access still in
+progress at that point can fall on either side, and a bench must not depend
+on which.
 
 Requests that meet
 ------------------
@@ -572,19 +584,20 @@ Requests that meet
      - The response is lost. The access is still performed if the slave
        was idle when its setup phase began, because the slave passes it to
        the core at the second ``pclk`` edge of the access, before the
-       synchronized reset arrives. Read back any register it may have
-       written. The next access after the reset is answered by its own
-       result.
+       synchronized reset arrives. Otherwise it may or may not be
+       performed. Read back any register it may have written. The next
+       access after the reset is answered by its own result.
    * - ``presetn`` while the master holds the access
      - The slave answers the access after it has resynchronized and
        performs it then, a second time if it had already passed it to the
        core. A CONTROL write can therefore act twice.
    * - ``presetn`` during a dump or a table copy
      - No effect on the dump, on any integration or on the copy.
-   * - Access in the first ``pclk`` cycle after ``presetn`` rises
+   * - Access begun while ``presetn`` is low, or in the first ``pclk``
+       cycle after it rises
      - ``pready`` stays low until the interface has resynchronized with the
-       core (at most six ``pclk`` cycles), then the access completes
-       normally.
+       core (at most six ``pclk`` cycles). The access is then performed once
+       and completes normally.
    * - Bin beat in the first cycle after ``rst_n`` rises
      - Ignored, as are all beats until the clear has finished and a TLAST
        has been seen.
