@@ -456,10 +456,7 @@ The STATUS bits change at these points.
 
 Between the end of an integration that takes a dump and the queueing of its
 end record, bits 2 and 3 are both low and bit 4 is high. Bit 3 falls while
-the last one or two beats of the dump can still wait at the port. Bit 4
-relies on steps of the integrations-ended count, so once that count has
-stopped at 65535, bit 4 stays high after the next integration start until
-the core reset.
+the last one or two beats of the dump can still wait at the port.
 
 Settings and commits
 --------------------

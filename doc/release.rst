@@ -145,14 +145,14 @@ and what wasn't.
 - **Scan.** The shift simulation flushes all eight chains without real
   delays and simulates no capture. Hold in shift rests on the sign-off
   timing. No test patterns are delivered.
-- **Function.** No test reaches an APB master that holds an access
-  through ``presetn``. The integration number's wrap, the counts' stop at
-  65,535 and STATUS bit 4 after that are reached only by ``make
-  wrap-test``, a bench of its own that compares records field by field
-  but not with the reference model, and sees only 73 of its 66,049 clean
-  end records at the port. Mutants 91, 101 and 107 survive the testbench; their SymbiYosys proofs
-  under ``tests/mutants/`` run in ``make ci`` (``make proofs``), each
-  also on a bad input that it must fail.
+- **Function.** No test reaches an APB master that holds an access through
+  ``presetn``. The integration number's wrap and the counts' stop at
+  65,535 are reached only by ``make wrap-test``, a bench of its own that
+  compares records field by field but not with the reference model, and
+  sees only 73 of its 66,049 clean end records at the port. Mutants 91,
+  101 and 107 survive the testbench; their SymbiYosys proofs under
+  ``tests/mutants/`` run in ``make ci`` (``make proofs``), each also on a
+  bad input that it must fail.
 - **Flow.** The clock-tree, shift-hold and global-route stages read the
   SDC before their estimated parasitics, so their port references differ
   from sign-off's; the ECO, on sign-off's parasitics, corrects for that.

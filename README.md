@@ -358,11 +358,10 @@ folder outside the checkout if you want the results to survive it.
   APB access cut by `presetn` when the slave was idle at the setup phase,
   performs one that the master holds through `presetn` twice in that case,
   clears STATUS bit 3 and lets integrations start again once the dump's
-  last beat has left the dump unit, keeps STATUS bit 4 high once the
-  integrations-ended count has stopped at 65,535, and gives a dump the
-  generation from before a table copy that waited for its end record. The
-  bench checks `prdata` on writes and errors and an access begun while
-  `rst_n` is low, and the `table` test wraps the generation. The `resets`
+  last beat has left the dump unit, and gives a dump the generation from
+  before a table copy that waited for its end record. The bench checks
+  `prdata` on writes and errors and an access begun while `rst_n` is low,
+  and the `table` test wraps the generation. The `resets`
   test holds a table commit through `presetn`, which must then act twice
   (GENERATION steps by two), and a read right behind it. Both pass on the
   frozen RTL, and two faulty copies of the APB slave fail the test, one
@@ -370,8 +369,7 @@ folder outside the checkout if you want the results to survive it.
   drops it (see APB reset during a held access in the verification guide).
   The held case is reached in functional mode only, and its check that
   `pready` stays low while `presetn` is low has not been seen to fail. The
-  integration number's wrap, the counts that stop at 65,535 and STATUS
-  bit 4 after the integrations-ended count has stopped need
+  integration number's wrap and the counts that stop at 65,535 need
   more than 65,536 integrations, far beyond the bench's 40 s, so they have
   a bench of their own, `make wrap-test` (`tests/wrap/`), run by `make
   signoff`: 65,600 integrations abandoned at bin 1, then 66,049 clean
