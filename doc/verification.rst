@@ -193,8 +193,9 @@ passed it to the core at the second ``pclk`` edge of the access. The
   before ``presetn`` falls for 10 ``pclk`` cycles. The classifier is idle,
   so each performance makes a copy at once, and GENERATION must step by
   two, from 2 to 4.
-- A read of GENERATION follows at once under the shortest pulse, one
-  ``pclk`` cycle, and must return 4. A read of STATUS (bit 1 low) and
+- A read of GENERATION follows at once under a pulse of one ``pclk``
+  cycle, half the shortest pulse that the integration notes allow, which a
+  simulation without setup windows always samples. It must return 4. A read of STATUS (bit 1 low) and
   another of GENERATION follow without a reset.
 
 Of the CONTROL bits only TABLE_COMMIT shows a second action at the ports,
