@@ -207,6 +207,7 @@ class Record:
         self.sent = None
         self.end_tick = None
         self.abandoned = False
+        self.may_wait = True
 
 
 class Access:
@@ -359,9 +360,14 @@ class Model:
         # One event per sub-band cannot outrun a ready that is high at least every second cycle.
         if record.kind == RECORD_EVENT and self.ready_mode == 2 and self.integration.events > FIFO_MARGIN // 2:
             raise Ambiguous("the event FIFO may fill under random evt_tready")
-        if record.kind == RECORD_END and self.last_end is not None and self.last_end.sent is not None:
-            if self.last_end.sent[1] >= queued[0]:
-                raise Ambiguous("an end record may replace an unsent one")
+        # An end record with nothing ahead of it moves on to the output registers at once,
+        # and a later end record is always queued after it, so it cannot be replaced.
+        if record.kind == RECORD_END:
+            record.may_wait = self.ready_mode != 0 or any(other.sent[1] >= queued[0] for other in self.delivered)
+            previous = self.last_end
+            if previous is not None and previous.sent is not None and previous.may_wait:
+                if previous.sent[1] >= queued[0]:
+                    raise Ambiguous("an end record may replace an unsent one")
         record.sent = self._send_window(queued, len(record.beats))
         self.busy_until = max(self.busy_until, record.sent[1])
         self.delivered.append(record)

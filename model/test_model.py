@@ -248,6 +248,30 @@ def test_status_bit4_stays_once_count_stops():
     assert model.counters["integrations"] == COUNT_LIMIT
 
 
+def abandon_behind_clean(ready_mode):
+    model = quiet_model()
+    model.ready(ready_mode)
+    model.beat(0, True)
+    for position in range(BINS):
+        model.beat(0, position == BINS - 1)
+    model.beat(0, False)
+    model.beat(0, True)
+    model.idle(200)
+    model.finish()
+    return model
+
+
+def test_abandoned_record_close_behind_a_clean_one():
+    beats = abandon_behind_clean(0).expected_beats()
+    assert [(data >> 123) & 0x1F for data, _, _ in beats] == [0b00100, 0b00101]
+    assert [(data >> 104) & 0xFFFF for data, _, _ in beats] == [0, 1]
+
+
+def test_abandoned_record_behind_a_waiting_one_is_ambiguous():
+    with pytest.raises(Ambiguous):
+        abandon_behind_clean(1)
+
+
 def test_status_bit3_falls_before_the_last_beat_is_sent():
     model = Model(1)
     run_two_frames(model=model)
