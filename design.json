@@ -70,6 +70,7 @@
       "+test=gaps",
       "+test=offsets",
       "+test=framing",
+      "+test=framing_gap",
       "+test=backpressure",
       "+test=resets",
       "+test=registers"

@@ -243,6 +243,46 @@ because in test mode its flag caught the abandoned access too. The check
 that ``pready`` stays low while ``presetn`` is low was not seen to fail,
 since neither copy answers during the reset.
 
+Framing errors behind a clean integration
+-----------------------------------------
+
+Frames may follow each other with no idle cycle, and a TLAST on any bin
+below 511 abandons the running integration (interface guide, Bin stream and
+Integrations). The ``framing_gap`` test puts such an error at every distance
+from 1 to 41 cycles behind the bin 511 that ends a clean integration (see
+Test cases). Every record is compared with the model, and the RTL's own
+assertions must hold too, because an integrator's simulation with
+assertions on stops at the first one that fires.
+
+The sign-off bench builds the testbench with Verilator 5.046, which keeps
+immediate assertions on without ``--assert``. A failed assertion prints
+"Assertion failed" and stops the run with ``$stop``, and the sign-off counts
+that run as failed. The bench therefore runs with the RTL assertions
+active, and no separate simulation is needed. To see every assertion that
+fires in a run and not only the first, start the bench program in the
+sign-off's ``bench/obj`` folder with ``+verilator+error+limit+1000`` ahead of
+the run's plusargs.
+
+On the present RTL the test fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Command
+     - Run
+     - First error
+   * - ``signoff run signoff/ifd.toml --only design,bench``
+     - ``test=framing_gap``
+     - cycle 12,132, "ifd_classifier.sv:433: Assertion failed in
+       ifd_tb.dut.u_classifier"
+
+The run stops about 15 cycles after a TLAST on bin 16 that follows bin 511
+with no idle cycle (distance 17). With the error limit raised, the assertion fires
+only at distance 17, once in each pass (on bin 16 at the reset settings, and
+on bin 1 after 15 idle cycles with every lane enabled), and all 162 records
+match the model. Every other run of the bench passes.
+
 Mutant survivors
 ----------------
 

@@ -316,6 +316,11 @@ class Case:
 
 # Test builders
 
+# Distances from bin 511 to a framing error, and the idle cycles after the
+# error, which cover the window of the abandoned record
+FRAMING_DISTANCES = 41
+FRAMING_SETTLE = 160
+
 
 def detection_scene(case, centers, tones=(), burst=None, sigma=40.0, pair_value=(700, 250)):
     """Noise, tones on every antenna, lane pairs on antenna 0 and an optional one-frame burst."""
@@ -774,6 +779,38 @@ def build_framing(case):
     case.done(0x1000)
 
 
+def build_framing_gap(case):
+    frames = [case.add(case.spectrum().noise(40.0)) for _ in range(2)]
+    case.note("reset and frame sync, settings at their reset values")
+    case.reset(10)
+    case.idle(300)
+    case.beat(1, ZERO_WORD)
+
+    # Place the error beat d cycles after bin 511 of a clean integration,
+    # either by its bin (no idle cycle) or by idle cycles before bin 1. The two
+    # phases use the two ways for opposite parities of d. A TLAST on bin 0
+    # (d = 1) abandons nothing, since no integration has started.
+    for phase, by_bin in enumerate((1, 0)):
+        if phase == 1:
+            case.note("every lane enabled")
+            case.idle(300)
+            case.settings(enables=all_enabled(case.lanes))
+            case.wait()
+        for distance in range(1, FRAMING_DISTANCES + 1):
+            error_bin = distance - 1 if distance % 2 == by_bin or distance == 1 else 1
+            gap = distance - 1 - error_bin
+            following = frames[(distance + 1) % 2]
+            case.note(f"TLAST on bin {error_bin} after {gap} idle cycles, distance {distance} from bin 511")
+            case.send(frames[distance % 2])
+            if gap:
+                case.idle(gap)
+            if error_bin:
+                case.part(following, error_bin)
+            case.beat(1, case.frames[following][error_bin])
+            case.idle(FRAMING_SETTLE)
+    case.done(0x1000)
+
+
 def build_backpressure(case):
     offsets = lane_offsets(case.lanes, [6, -6, 9])
     centers = [(180, 6), (390, 6)]
@@ -1119,6 +1156,7 @@ TESTS = {
     "gaps": (build_gaps, 106),
     "offsets": (build_offsets, 107),
     "framing": (build_framing, 108),
+    "framing_gap": (build_framing_gap, 113),
     "backpressure": (build_backpressure, 109),
     "resets": (build_resets, 110),
     "registers": (build_registers, 111),
