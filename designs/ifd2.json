@@ -70,7 +70,7 @@
       "+test=dump +cases=tests/cases/ifd2",
       "+test=gaps +cases=tests/cases/ifd2",
       "+test=offsets +cases=tests/cases/ifd2",
-      "+test=framing +cases=tests/cases/ifd2",
+      "+test=framing,framing_gap +cases=tests/cases/ifd2",
       "+test=backpressure +cases=tests/cases/ifd2",
       "+test=resets +cases=tests/cases/ifd2",
       "+test=registers +cases=tests/cases/ifd2",

@@ -10,7 +10,13 @@ The files there are generated and must not be edited by hand; run
 ``make cases`` after a change to the model or the generator.
 
 The top-level testbench, ``tb/ifd_tb.sv``, reads a test's files, drives the
-ports, and compares every record beat with the expected one. It also runs
+ports, and compares every record beat with the expected one. A run names
+its test with ``+test=NAME`` and reads the files from the folder that
+``+cases`` gives (``tests/cases`` by default). ``+test`` can also name
+several tests separated by commas, which then run one after the other in
+one simulation. Each test's frames are numbered after those of the tests
+before it, a ``D`` command waits only for the records of its own test, and
+messages give line numbers in the test's own ``.stim`` file. It also runs
 checks of its own that do not need the model: the record stream's protocol,
 the APB wait bound, ``prdata`` at zero on every write and every access that
 ends with ``pslverr``, and the behaviour around each reset.
@@ -276,12 +282,22 @@ On the present RTL the test fails:
      - ``test=framing_gap``
      - cycle 12,132, "ifd_classifier.sv:433: Assertion failed in
        ifd_tb.dut.u_classifier"
+   * - ``signoff run signoff/ifd2.toml --only design,bench``
+     - ``test=framing,framing_gap,cases=ifd2``
+     - cycle 33,489, "ifd_classifier.sv:433: Assertion failed in
+       ifd_tb.dut.u_ifd.u_classifier"
 
 The run stops about 15 cycles after a TLAST on bin 16 that follows bin 511
 with no idle cycle (distance 17). With the error limit raised, the assertion fires
 only at distance 17, once in each pass (on bin 16 at the reset settings, and
 on bin 1 after 15 idle cycles with every lane enabled), and all 162 records
-match the model. Every other run of the bench passes.
+match the model. This holds at both levels. In the two-lane run,
+``framing`` passes first (254 records) and ``framing_gap`` follows. Every
+other run of either bench passes.
+
+The sign-off allows twelve runs, and the two-lane bench already has twelve,
+so there ``framing_gap`` runs behind ``framing`` in one run
+(``+test=framing,framing_gap``). The one-lane bench runs it on its own.
 
 Mutant survivors
 ----------------

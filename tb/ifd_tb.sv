@@ -51,6 +51,7 @@ module ifd_tb;
     int                   line;
     string                text;
     bit                   final_wait;
+    int                   expected_end;
   } command_t;
 
   typedef struct {
@@ -118,6 +119,7 @@ module ifd_tb;
 
   // Run state
   string           test_name = "";
+  string           test_names [$];
   string           case_dir = "tests/cases";
   real             period_ns = 0.888889;
   longint unsigned cycle = 0;
@@ -331,7 +333,7 @@ module ifd_tb;
   endtask
 
   // Case file reading
-  task automatic read_stimulus(string path);
+  task automatic read_stimulus(string path, int frame_base);
     int file;
     int line_number = 0;
     string line;
@@ -394,6 +396,8 @@ module ifd_tb;
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
         continue;
       end
+      if (command.op inside {"F", "P"})
+        command.arg[0] += frame_base;
       commands.push_back(command);
     end
     $fclose(file);
@@ -436,7 +440,7 @@ module ifd_tb;
   task automatic read_expected(string path);
     int file;
     int line_number = 0;
-    int index;
+    int index = expected_data.size();
     string line;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -463,7 +467,6 @@ module ifd_tb;
     $fclose(file);
 
     // Mark the record ends, a dump being the header and the beats it announces
-    index = 0;
     while (index < expected_data.size()) begin
       int length = 1;
       if (expected_data[index][127:124] == RECORD_DUMP) begin
@@ -668,19 +671,19 @@ module ifd_tb;
         longint unsigned waited = 0;
         int quiet = 0;
         allow(command.arg[0]);
-        while (beat_index < expected_data.size() && waited < command.arg[0] &&
+        while (beat_index < command.expected_end && waited < command.arg[0] &&
                (command.final_wait || quiet < QUIET_CYCLES)) begin
           idle_cycle();
           waited++;
           quiet = (evt_tvalid || beat_index != quiet_index) ? 0 : quiet + 1;
           quiet_index = beat_index;
         end
-        if (beat_index == expected_data.size())
+        if (beat_index == command.expected_end)
           say($sformatf("cycle %0d: line %0d: all %0d records matched", cycle, command.line,
                         records_received));
         else if (waited >= command.arg[0])
           fail($sformatf("line %0d: %0d of %0d beats arrived within %0d cycles",
-                         command.line, beat_index, expected_data.size(), command.arg[0]));
+                         command.line, beat_index, command.expected_end, command.arg[0]));
         else
           say($sformatf("cycle %0d: line %0d: stream quiet, %0d records matched", cycle,
                         command.line, records_received));
@@ -1265,17 +1268,40 @@ module ifd_tb;
     finish_bench();
   endtask
 
+  // Read the cases of a run, one after the other
+  // The frame numbers of each case are moved past those of the cases before it, and its
+  // waits look only at its own records.
+  task automatic read_cases();
+    foreach (test_names[i]) begin
+      int first_command = commands.size();
+      string stem = {case_dir, "/", test_names[i]};
+      read_stimulus({stem, ".stim"}, frame_words.size() / BINS);
+      read_frames({stem, ".frames"});
+      read_expected({stem, ".exp"});
+      for (int c = first_command; c < commands.size(); c++)
+        commands[c].expected_end = expected_data.size();
+    end
+  endtask
+
   // Test sequence
   initial begin : stimulus
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (errors == 0) begin
-      read_stimulus({case_dir, "/", test_name, ".stim"});
-      read_frames({case_dir, "/", test_name, ".frames"});
-      read_expected({case_dir, "/", test_name, ".exp"});
+
+    // Split a list such as framing,framing_gap into its cases
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (i > start)
+            test_names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
     end
+    if (errors == 0)
+      read_cases();
 
     if (errors != 0) begin
       finish_bench();
