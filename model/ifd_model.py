@@ -301,7 +301,6 @@ class Model:
         self.dump_armed = False
         self.dump_record = None
         self.abandoned_record = None
-        self.busy_stuck = False
         self.last_end = None
         self.frame_samples = [None] * BINS
         self.frame_exponent = 0
@@ -537,10 +536,6 @@ class Model:
             if self.pending is not None:
                 self.active = self.pending
                 self.pending = None
-
-            # STATUS bit 4 follows steps of the integrations-ended count, which no longer come
-            if self.counters["integrations"] == COUNT_LIMIT:
-                self.busy_stuck = True
             integration = Integration(self.next_number, self.active, self.lanes)
             self.next_number = (self.next_number + 1) & 0xFFFF
             self.integration = integration
@@ -919,7 +914,7 @@ class Model:
         value |= int(self.table_pending) << 1
         value |= int(self.dump_request) << 2
         value |= int(dump_running) << 3
-        value |= int(self.integration is not None or self.busy_stuck) << 4
+        value |= int(self.integration is not None) << 4
         return value
 
     # Checks after the run

@@ -235,16 +235,15 @@ def test_dump_header_before_waiting_copy():
     assert model.generation == 1
 
 
-def test_status_bit4_stays_once_count_stops():
+def test_status_bit4_falls_after_count_stops():
     model = quiet_model()
     model.counters["integrations"] = COUNT_LIMIT - 1
     model.beat(0, True)
-    for frame in range(2):
+    for _ in range(2):
         for position in range(BINS):
             model.beat(0, position == BINS - 1)
         model.idle(400)
-        status = model.status(model.tick)
-        assert (status >> 4) & 1 == frame
+        assert (model.status(model.tick) >> 4) & 1 == 0
     assert model.counters["integrations"] == COUNT_LIMIT
 
 
