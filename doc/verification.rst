@@ -469,14 +469,17 @@ Wrap and saturation test
 ------------------------
 
 The integration number's wrap from 65535 to 0, the stop of the counts in
-the end record at 65,535 and STATUS bit 4 after the integrations-ended
-count has stopped need more than 65,536 integrations. ``make wrap-test``
-runs them in a bench of its own, ``tests/wrap/ifd_wrap_tb.sv``, which
-generates its frames and checks each record that reaches the port field
-by field, without case files or the reference model. Its README gives the
-two phases, the checks and the points that the interface guide leaves
-open. It takes about 35.7 million cycles, 8 to 9 minutes with Verilator on
-one thread, so it runs in ``make signoff`` and not in CI.
+the end record at 65,535 and STATUS after the integrations-ended count has
+stopped need more than 65,536 integrations. ``make wrap-test`` runs them
+in a bench of its own, ``tests/wrap/ifd_wrap_tb.sv``, which generates its
+frames and checks each record that reaches the port field by field,
+without case files or the reference model. Bit 4 of STATUS falls whenever
+an end record is queued, so the bench expects STATUS to read zero after
+every record it reads back and at rest, 300 cycles after the last record of
+a drain, whether the count has stopped or not. Its README gives the two
+phases, the checks and the points that the interface guide leaves open.
+It takes about 35.7 million cycles, 8 to 9 minutes with Verilator on one
+thread, so it runs in ``make signoff`` and not in CI.
 
 .. list-table::
    :header-rows: 1
@@ -484,16 +487,21 @@ one thread, so it runs in ``make signoff`` and not in CI.
 
    * - RTL
      - Result
-     - First error
-   * - Frozen RTL (run wrap-2)
-     - PASS at cycle 35,668,222
-     -
+     - Error
+   * - Present RTL (``make wrap-test``)
+     - FAIL
+     - cycle 1,841,394, STATUS reads 00000010 after the record of run
+       65535
+   * - Present RTL, abandoned phase left out (``+abandon_runs=0``)
+     - FAIL
+     - cycle 33,567,705, STATUS reads 00000010 at rest after integration
+       65536
    * - Integrations-ended count wraps
      - FAIL
      - cycle 1,841,356, record of run 65535 with ended 0
    * - Records-replaced count wraps (mutant 107)
      - FAIL
-     - cycle 35,536,509, replaced 188 for 65,535
+     - replaced 188 for 65,535 at the first drain after the count stops
 
 
 Two-lane bench

@@ -33,6 +33,7 @@ module ifd_wrap_tb;
   localparam int RECORD_TIMEOUT = 2000;
   localparam int DRAIN_TIMEOUT = 4000;
   localparam int QUIET_CYCLES = 16;
+  localparam int REST_CYCLES = 300;
   localparam int MAX_ERRORS = 5;
 
   // The interface guide does not bound the time from the acceptance of an abandoned record
@@ -116,12 +117,13 @@ module ifd_wrap_tb;
   longint unsigned ended_stop_cycle = 0;
   longint unsigned framing_stop_cycle = 0;
   longint unsigned busy_low_cycle = 0;
-  longint unsigned busy_stuck_cycle = 0;
+  longint unsigned busy_rest_cycle = 0;
+  longint unsigned mixed_rest_cycle = 0;
   longint unsigned clean_wrap_cycle = 0;
   longint unsigned clean_ended_stop_cycle = 0;
   longint unsigned replaced_stop_cycle = 0;
   longint unsigned replaced_held_cycle = 0;
-  longint unsigned clean_busy_stuck_cycle = 0;
+  longint unsigned clean_rest_cycle = 0;
 
   function automatic logic [31:0] xorshift(logic [31:0] x);
     x ^= x << 13;
@@ -365,7 +367,6 @@ module ifd_wrap_tb;
     for (int run = 0; run < abandon_runs && !finished; run++) begin
       bit probe = run % progress_step == 0 || (run >= COUNT_LIMIT - 2 && run <= COUNT_LIMIT + 2)
                   || run == abandon_runs - 1;
-      bit stuck = run >= COUNT_LIMIT;
 
       // Start the integration, and read STATUS while it runs
       beat(1'b0);
@@ -387,12 +388,12 @@ module ifd_wrap_tb;
       // Read STATUS bit 4 and the counts between integrations
       if (probe) begin
         apb_read(ADDR_STATUS, status);
-        if (status != (stuck ? STATUS_BUSY : 0))
-          fail($sformatf("STATUS reads %08h after the record of run %0d, expected %08h", status,
-                         run, stuck ? STATUS_BUSY : 0));
-        else if (stuck && busy_stuck_cycle == 0)
-          busy_stuck_cycle = cycle;
-        else if (!stuck && run == COUNT_LIMIT - 1)
+        if (status != 0)
+          fail($sformatf("STATUS reads %08h after the record of run %0d, expected 00000000",
+                         status, run));
+        else if (run >= COUNT_LIMIT && busy_rest_cycle == 0)
+          busy_rest_cycle = cycle;
+        else if (run == COUNT_LIMIT - 1)
           busy_low_cycle = cycle;
         check_counts(saturate(run + 1), 0, saturate(run + 1), 0);
       end
@@ -406,6 +407,44 @@ module ifd_wrap_tb;
         say($sformatf("ifd_wrap_tb: abandon run %0d, number %0d, cycle %0d", run,
                       run % NUMBERS, cycle));
     end
+  endtask
+
+  // One clean integration after the abandoned ones
+  // With the count stopped by abandoned records, STATUS must be zero once its record is out.
+  task automatic clean_after_abandoned();
+    logic [128:0] received;
+    bit found;
+    logic [31:0] status;
+    logic [127:0] expected = end_record(1'b0, abandon_runs % NUMBERS, saturate(abandon_runs + 1), 0,
+                                        saturate(abandon_runs), 1);
+    say($sformatf("ifd_wrap_tb: clean integration after %0d abandoned ones, cycle %0d", abandon_runs,
+                  cycle));
+    send_frame();
+    next_beat(RECORD_TIMEOUT, received, found);
+    if (!found) begin
+      fail($sformatf("no end record within %0d cycles of the clean frame", RECORD_TIMEOUT));
+      return;
+    end
+    if (!received[128])
+      fail("clean record after the abandoned runs arrived without evt_tlast");
+    if (received[127:0] != expected) begin
+      fail($sformatf("clean record after the abandoned runs: %032h", received[127:0]));
+      say({"  received: ", describe(received[127:0])});
+      say({"  expected: ", describe(expected)});
+    end
+
+    // Read STATUS at rest
+    idle(REST_CYCLES);
+    apb_read(ADDR_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %08h at rest after the clean integration, expected 00000000",
+                     status));
+    else if (abandon_runs > COUNT_LIMIT)
+      mixed_rest_cycle = cycle;
+    check_counts(saturate(abandon_runs + 1), 0, saturate(abandon_runs), {16'h0001, 12'd0, 4'd1});
+    if (beats.size() != 0)
+      fail($sformatf("%0d more beats after the clean record: %033h", beats.size(), beats[0]));
+    beats.delete();
   endtask
 
   // Clean integrations under back-pressure
@@ -465,19 +504,14 @@ module ifd_wrap_tb;
     while (beats.size() != 0)
       check_clean(beats.pop_front());
 
-    // Read STATUS bit 4 and the counts with the bin stream stopped
-    // The integration that starts while the record that stops the count is still on its
-    // way is not covered by the interface guide, so STATUS is not judged after it alone.
-    if (last == COUNT_LIMIT) begin
-      say($sformatf("ifd_wrap_tb: STATUS not judged after integration %0d", last));
-    end else begin
-      apb_read(ADDR_STATUS, status);
-      if (status != (last > COUNT_LIMIT ? STATUS_BUSY : 0))
-        fail($sformatf("STATUS reads %08h after integration %0d, expected %08h", status, last,
-                       last > COUNT_LIMIT ? STATUS_BUSY : 0));
-      else if (last > COUNT_LIMIT && clean_busy_stuck_cycle == 0)
-        clean_busy_stuck_cycle = cycle;
-    end
+    // Read STATUS and the counts at rest
+    idle(REST_CYCLES);
+    apb_read(ADDR_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %08h at rest after integration %0d, expected 00000000", status,
+                     last));
+    else if (last > COUNT_LIMIT && clean_rest_cycle == 0)
+      clean_rest_cycle = cycle;
     check_counts(saturate(last + 1), last_replaced, 0,
                  {last >= HISTORY_SLOTS - 1 ? 16'hFFFF : 16'((1 << (last + 1)) - 1), 12'd0,
                   4'((last + 1) % HISTORY_SLOTS)});
@@ -527,6 +561,8 @@ module ifd_wrap_tb;
     core_reset();
 
     abandon_phase();
+    if (!finished)
+      clean_after_abandoned();
     if (!finished) begin
       say($sformatf("ifd_wrap_tb: core reset, cycle %0d", cycle));
       set_ready(1'b1);
@@ -539,13 +575,15 @@ module ifd_wrap_tb;
       report("integrations ended held at 65535, abandoned", ended_stop_cycle);
       report("framing errors held at 65535", framing_stop_cycle);
       report("STATUS bit 4 low after the record that stops the count", busy_low_cycle);
-      report("STATUS bit 4 high between integrations after the count stopped",
-             busy_stuck_cycle);
+      report("STATUS zero between abandoned integrations after the count stopped",
+             busy_rest_cycle);
+      report("STATUS zero at rest after a clean integration behind the abandoned ones",
+             mixed_rest_cycle);
       report("integration number past 65535, clean", clean_wrap_cycle);
       report("integrations ended held at 65535, clean", clean_ended_stop_cycle);
       report("records replaced at 65535", replaced_stop_cycle);
       report("records replaced held at 65535 over later replacements", replaced_held_cycle);
-      report("STATUS bit 4 high after clean integrations past the count", clean_busy_stuck_cycle);
+      report("STATUS zero at rest after clean integrations past the count", clean_rest_cycle);
     end
     finish_bench();
   end
