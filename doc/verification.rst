@@ -10,7 +10,13 @@ The files there are generated and must not be edited by hand; run
 ``make cases`` after a change to the model or the generator.
 
 The top-level testbench, ``tb/ifd_tb.sv``, reads a test's files, drives the
-ports, and compares every record beat with the expected one. It also runs
+ports, and compares every record beat with the expected one. A run names
+its test with ``+test=NAME`` and reads the files from the folder that
+``+cases`` gives (``tests/cases`` by default). ``+test`` can also name
+several tests separated by commas, which then run one after the other in
+one simulation. Each test's frames are numbered after those of the tests
+before it, a ``D`` command waits only for the records of its own test, and
+messages give line numbers in the test's own ``.stim`` file. It also runs
 checks of its own that do not need the model: the record stream's protocol,
 the APB wait bound, ``prdata`` at zero on every write and every access that
 ends with ``pslverr``, and the behaviour around each reset.
@@ -244,6 +250,56 @@ because in test mode its flag caught the abandoned access too. The check
 that ``pready`` stays low while ``presetn`` is low was not seen to fail,
 since neither copy answers during the reset.
 
+Framing errors behind a clean integration
+-----------------------------------------
+
+Frames may follow each other with no idle cycle, and a TLAST on any bin
+below 511 abandons the running integration (interface guide, Bin stream and
+Integrations). The ``framing_gap`` test puts such an error at every distance
+from 1 to 41 cycles behind the bin 511 that ends a clean integration (see
+Test cases). Every record is compared with the model, and the RTL's own
+assertions must hold too, because an integrator's simulation with
+assertions on stops at the first one that fires.
+
+The sign-off bench builds the testbench with Verilator 5.046, which keeps
+immediate assertions on without ``--assert``. A failed assertion prints
+"Assertion failed" and stops the run with ``$stop``, and the sign-off counts
+that run as failed. The bench therefore runs with the RTL assertions
+active, and no separate simulation is needed. To see every assertion that
+fires in a run and not only the first, start the bench program in the
+sign-off's ``bench/obj`` folder with ``+verilator+error+limit+1000`` ahead of
+the run's plusargs.
+
+On the present RTL the test fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Command
+     - Run
+     - First error
+   * - ``signoff run signoff/ifd.toml --only design,bench``
+     - ``test=framing_gap``
+     - cycle 12,132, "ifd_classifier.sv:433: Assertion failed in
+       ifd_tb.dut.u_classifier"
+   * - ``signoff run signoff/ifd2.toml --only design,bench``
+     - ``test=framing,framing_gap,cases=ifd2``
+     - cycle 33,489, "ifd_classifier.sv:433: Assertion failed in
+       ifd_tb.dut.u_ifd.u_classifier"
+
+The run stops about 15 cycles after a TLAST on bin 16 that follows bin 511
+with no idle cycle (distance 17). With the error limit raised, the assertion fires
+only at distance 17, once in each pass (on bin 16 at the reset settings, and
+on bin 1 after 15 idle cycles with every lane enabled), and all 162 records
+match the model. This holds at both levels. In the two-lane run,
+``framing`` passes first (254 records) and ``framing_gap`` follows. Every
+other run of either bench passes.
+
+The sign-off allows twelve runs, and the two-lane bench already has twelve,
+so there ``framing_gap`` runs behind ``framing`` in one run
+(``+test=framing,framing_gap``). The one-lane bench runs it on its own.
+
 Mutant survivors
 ----------------
 
@@ -414,14 +470,17 @@ Wrap and saturation test
 ------------------------
 
 The integration number's wrap from 65535 to 0, the stop of the counts in
-the end record at 65,535 and STATUS bit 4 after the integrations-ended
-count has stopped need more than 65,536 integrations. ``make wrap-test``
-runs them in a bench of its own, ``tests/wrap/ifd_wrap_tb.sv``, which
-generates its frames and checks each record that reaches the port field
-by field, without case files or the reference model. Its README gives the
-two phases, the checks and the points that the interface guide leaves
-open. It takes about 35.7 million cycles, 8 to 9 minutes with Verilator on
-one thread, so it runs in ``make signoff`` and not in CI.
+the end record at 65,535 and STATUS after the integrations-ended count has
+stopped need more than 65,536 integrations. ``make wrap-test`` runs them
+in a bench of its own, ``tests/wrap/ifd_wrap_tb.sv``, which generates its
+frames and checks each record that reaches the port field by field,
+without case files or the reference model. Bit 4 of STATUS falls whenever
+an end record is queued, so the bench expects STATUS to read zero after
+every record it reads back and at rest, 300 cycles after the last record of
+a drain, whether the count has stopped or not. Its README gives the two
+phases, the checks and the points that the interface guide leaves open.
+It takes about 35.7 million cycles, 8 to 9 minutes with Verilator on one
+thread, so it runs in ``make signoff`` and not in CI.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +488,21 @@ one thread, so it runs in ``make signoff`` and not in CI.
 
    * - RTL
      - Result
-     - First error
-   * - Frozen RTL (run wrap-2)
-     - PASS at cycle 35,668,222
-     -
+     - Error
+   * - Present RTL (``make wrap-test``)
+     - FAIL
+     - cycle 1,841,394, STATUS reads 00000010 after the record of run
+       65535
+   * - Present RTL, abandoned phase left out (``+abandon_runs=0``)
+     - FAIL
+     - cycle 33,567,705, STATUS reads 00000010 at rest after integration
+       65536
    * - Integrations-ended count wraps
      - FAIL
      - cycle 1,841,356, record of run 65535 with ended 0
    * - Records-replaced count wraps (mutant 107)
      - FAIL
-     - cycle 35,536,509, replaced 188 for 65,535
+     - replaced 188 for 65,535 at the first drain after the count stops
 
 
 Two-lane bench
