@@ -270,7 +270,8 @@ fires in a run and not only the first, start the bench program in the
 sign-off's ``bench/obj`` folder with ``+verilator+error+limit+1000`` ahead of
 the run's plusargs.
 
-On the present RTL the test fails:
+The test fails on the RTL of release 1.0 and passes from commit f94de8f
+on:
 
 .. list-table::
    :header-rows: 1
@@ -278,14 +279,24 @@ On the present RTL the test fails:
 
    * - Command
      - Run
-     - First error
-   * - ``signoff run signoff/ifd.toml --only design,bench``
+     - Result
+   * - ``signoff run signoff/ifd.toml --only lock,design,bench``, commit
+       637d261
      - ``test=framing_gap``
-     - cycle 12,132, "ifd_classifier.sv:433: Assertion failed in
-       ifd_tb.dut.u_classifier"
-   * - ``signoff run signoff/ifd2.toml --only design,bench``
+     - pass, 162 of 162 records matched
+   * - ``signoff run signoff/ifd2.toml --only lock,design,bench``, commit
+       637d261
      - ``test=framing,framing_gap,cases=ifd2``
-     - cycle 33,489, "ifd_classifier.sv:433: Assertion failed in
+     - pass, 416 of 416 records matched
+   * - ``signoff run signoff/ifd.toml --only design,bench``, release 1.0's
+       RTL
+     - ``test=framing_gap``
+     - fail at cycle 12,132, "ifd_classifier.sv:433: Assertion failed in
+       ifd_tb.dut.u_classifier"
+   * - ``signoff run signoff/ifd2.toml --only design,bench``, release
+       1.0's RTL
+     - ``test=framing,framing_gap,cases=ifd2``
+     - fail at cycle 33,489, "ifd_classifier.sv:433: Assertion failed in
        ifd_tb.dut.u_ifd.u_classifier"
 
 The run stops about 15 cycles after a TLAST on bin 16 that follows bin 511
@@ -489,11 +500,14 @@ thread, so it runs in ``make signoff`` and not in CI.
    * - RTL
      - Result
      - Error
-   * - Present RTL (``make wrap-test``)
+   * - Commit 637d261 (``make wrap-test``)
+     - PASS at cycle 35,675,005
+     -
+   * - Release 1.0's RTL (``make wrap-test``)
      - FAIL
      - cycle 1,841,394, STATUS reads 00000010 after the record of run
        65535
-   * - Present RTL, abandoned phase left out (``+abandon_runs=0``)
+   * - Release 1.0's RTL, abandoned phase left out (``+abandon_runs=0``)
      - FAIL
      - cycle 33,567,705, STATUS reads 00000010 at rest after integration
        65536

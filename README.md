@@ -32,6 +32,20 @@ its pending row was taken out after the release. The current flow leaves
 out the mirroring step (commit 3477125) and routes each ECO pass from the
 guides (commit 8404b77). The figures below are rel-2's.
 
+**The block at the current commit is not signed off.** Commit f94de8f
+changes the RTL and the functional constraints of both levels after the
+release, for three faults of release 1.0. The classifier now tracks an
+abort token that follows the previous integration's last compare by one or
+two cycles (before, an assertion fired on that legal input), STATUS bit 4
+now falls whenever an end record is queued (before, it stuck high once the
+integrations-ended count had stopped at 65,535), and the read data and
+error now reach the response synchronizer within half a `clk` period with
+clock latency counted (before, the bound ignored the skew between their
+launching flops and the acknowledge's). `make signoff` at this commit
+builds the corrected block, which has not yet been laid out or signed off.
+Release 1.0 as handed over is built by `make signoff THREADS=14` at commit
+f7d2cc0, and the figures below are that build's.
+
 ![Routed layout](doc/images/ifd_routed.png)
 
 The picture is the routed block of run main-10, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
@@ -127,8 +141,11 @@ database through global route equals release 1.0's by `cmp` (see
 
 ## RTL freeze
 
-The RTL is frozen at commit bca752f, the last commit that changed `rtl/`.
-The runs after it called for no RTL change. Every test passes on it,
+The RTL was frozen at commit bca752f for release 1.0. Commit f94de8f
+changes it for the three faults above, each with a test that fails on
+release 1.0's RTL (the bench's `framing_gap` test, the wrap test's
+STATUS readings, and the read-data bound in the functional SDC), and is the last commit that changed `rtl/`. The runs between
+the two called for no RTL change. Every test passes on it,
 including the directed tests of the second review's cases, the placed
 comparison of the adder forms kept the paper's form (run dr14, see
 [runs/adder_forms.rst](runs/adder_forms.rst)), and sign-off's function
@@ -369,13 +386,17 @@ folder outside the checkout if you want the results to survive it.
   drops it (see APB reset during a held access in the verification guide).
   The held case is reached in functional mode only, and its check that
   `pready` stays low while `presetn` is low has not been seen to fail. The
-  integration number's wrap and the counts that stop at 65,535 need
-  more than 65,536 integrations, far beyond the bench's 40 s, so they have
-  a bench of their own, `make wrap-test` (`tests/wrap/`), run by `make
-  signoff`: 65,600 integrations abandoned at bin 1, then 66,049 clean
-  one-frame integrations under back-pressure. It passed on the frozen RTL
-  (run wrap-2, 35,668,222 cycles, 97 s to build and 406 s to simulate on
-  one thread beside a layout run), and failed on two copies of the RTL,
+  integration number's wrap, the counts that stop at 65,535 and STATUS
+  after the integrations-ended count has stopped need more than 65,536
+  integrations, far beyond the bench's 40 s, so they have a bench of their
+  own, `make wrap-test` (`tests/wrap/`), run by `make signoff`: 65,600
+  integrations abandoned at bin 1, a clean frame, then 66,049 clean
+  one-frame integrations under back-pressure, with STATUS read after every
+  record read back and at rest after every drain. It passes at commit
+  637d261 on both levels (35,675,005 cycles, 236 s and 287 s to simulate on
+  one thread beside a layout run), failed on release 1.0's RTL at the first
+  STATUS reading after the count had stopped, and failed on two copies of
+  the RTL,
   one whose integrations-ended count wraps and one whose records-replaced
   count wraps (mutant 107). In its clean phase only 73 of 66,049 end
   records reach the port; the rest are checked through the
