@@ -142,9 +142,10 @@ database through global route equals release 1.0's by `cmp` (see
 ## RTL freeze
 
 The RTL was frozen at commit bca752f for release 1.0. Commit f94de8f
-changes it for the three faults above, each with a test that fails on
-release 1.0's RTL (the bench's `framing_gap` test, the wrap test's
-STATUS readings, and the read-data bound in the functional SDC), and is the last commit that changed `rtl/`. The runs between
+changes it for the three faults above, two of them with a test that
+fails on release 1.0's RTL (the bench's `framing_gap` test and the wrap
+test's STATUS readings) and the third with a tighter bound in the
+functional SDC that sign-off times, and is the last commit that changed `rtl/`. The runs between
 the two called for no RTL change. Every test passes on it,
 including the directed tests of the second review's cases, the placed
 comparison of the adder forms kept the paper's form (run dr14, see
