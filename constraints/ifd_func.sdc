@@ -138,11 +138,12 @@ set_false_path -hold -from [get_clocks clk] -to $apb_capture
 # Read data and error into the APB side
 # They load a clk period before core_ack rises, and the APB side takes them
 # from the response synchronizer at the edge where the acknowledge's second
-# stage first reads high. Bound them to half a clk period with the clock
-# latency counted at both ends, so that they reach the first stage before the
-# acknowledge can reach its own, whatever the skew between their launching
-# flops.
-set response_delay [expr {$crossing_delay / 2.0}]
+# stage first reads high. Bound them to three quarters of a clk period with
+# the clock latency counted at both ends. The acknowledge can't reach its
+# first stage before a full period plus its own flop's clk insertion, so the
+# data arrive first while the pclk insertion at the synchronizer exceeds
+# that clk insertion by less than a quarter period (222 ps).
+set response_delay [expr {$crossing_delay * 0.75}]
 set_max_delay $response_delay -from $response_registers -to $response_capture
 # Skip the hold check, as clk is asynchronous to pclk
 set_false_path -hold -from $response_registers -to $response_capture

@@ -50,7 +50,7 @@ max = 39127
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=ifd2"
 
 # Feed points
 # The chip feeds the M9 straps every 50 um, its bump pitch. Each point is
@@ -132,7 +132,7 @@ reason = "address, data and direction are held from the request until the acknow
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.core_rdata", "u_csr.core_slverr"]
-reason = "read data and error pass a bus synchronizer; the core registers them a clk cycle before it raises the acknowledge and holds them until the acknowledge falls, and their bound of half a clk period into the first stage, with clock latency counted at both ends, brings them there before the acknowledge reaches its own first stage, so every bit has settled when the synchronized acknowledge is seen"
+reason = "read data and error pass a bus synchronizer; the core registers them a clk cycle before it raises the acknowledge and holds them until the acknowledge falls, and their bound of three quarters of a clk period into the first stage, with clock latency counted at both ends, brings them there before the acknowledge, launched a full period later, reaches its own first stage while the pclk insertion at the synchronizer exceeds the clk insertion of the acknowledge flop by less than a quarter period, so every bit has settled when the synchronized acknowledge is seen"
 
 # Project checks
 [[fault]]

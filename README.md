@@ -39,9 +39,9 @@ abort token that follows the previous integration's last compare by one or
 two cycles (before, an assertion fired on that legal input), STATUS bit 4
 now falls whenever an end record is queued (before, it stuck high once the
 integrations-ended count had stopped at 65,535), and the read data and
-error now reach the response synchronizer within half a `clk` period with
-clock latency counted (before, the bound ignored the skew between their
-launching flops and the acknowledge's). `make signoff` at this commit
+error now reach the response synchronizer within three quarters of a `clk`
+period with clock latency counted (before, the bound ignored the skew
+between their launching flops and the acknowledge's). `make signoff` at this commit
 builds the corrected block, which has not yet been laid out or signed off.
 Release 1.0 as handed over is built by `make signoff THREADS=14` at commit
 f7d2cc0, and the figures below are that build's.
