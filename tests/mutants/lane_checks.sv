@@ -254,6 +254,7 @@ module ifd_csr_proof (
   input  logic         dump_take,
   input  logic         dump_active,
   input  logic         classifier_idle,
+  input  logic         end_push,
   input  logic [3:0]   hist_pointer,
   input  logic [15:0]  hist_valid,
   input  logic [15:0]  count_integrations,
