@@ -75,6 +75,15 @@ foreach net [$block getNets] {
 # Follow every change from here in the global routes
 global_route -start_incremental
 
+# Keep the routes when they already meet every bar
+# A pass repairs to margins that cover the new routes it causes. When the
+# routes in hand meet sign-off's bars and keep the 6 ps of hold that flat
+# timing at the chip may take, such a repair buys only margin, at the cost
+# of a route from the guides, so the pass changes nothing. The functional
+# session also judges the clocks and slews below.
+set routes_kept [expr {1e12 * [sta::worst_slack_cmd min] >= 6.0
+                       && ($mode eq "shift" || 1e12 * [sta::worst_slack_cmd max] >= 0.0)}]
+
 # Mend clocks, slow nets and setup in the functional mode
 if {$mode eq "func"} {
   source flow/scripts/eco_func.tcl
@@ -83,8 +92,12 @@ if {$mode eq "func"} {
 # Repair hold
 # The 11 ps of margin cover the new routes and keep the 6 ps that flat
 # timing at the chip may take.
-repair_timing -hold -hold_margin 11 -setup_margin 2 -max_buffer_percent 2
-report_slack ${mode}_hold
+if {$routes_kept} {
+  step_report "ECO $mode: every bar met on the routes, nothing repaired"
+} else {
+  repair_timing -hold -hold_margin 11 -setup_margin 2 -max_buffer_percent 2
+  report_slack ${mode}_hold
+}
 
 # Legalize only what changed
 # The cells that kept their master and place are locked, so that only new
