@@ -377,7 +377,7 @@ neither (an error, a time-out of 1200 s, a missing ``sby``,
      - ``output.sby``, task ``dump_lock``
      - ``dump_lock_free_push``: end records queued during a dump
    * - ``replaced``
-     - ``ifd`` 107
+     - ``ifd`` 108
      - ``output.sby``, task ``replaced``
      - ``replaced_mutant``: the records-replaced count without its
        saturation
@@ -463,7 +463,7 @@ The three survivors of the one-lane block:
        reset, assuming only that no end record is queued from a dump's
        first beat to its last. Without that assumption it fails in four
        cycles.
-   * - 107
+   * - 108
      - The saturation of the records-replaced count stuck off
      - The count reaches 65,535 only after 65,536 replacements. Each one
        needs a clean end record of its own, so at least 65,536 integrations
@@ -514,7 +514,7 @@ thread, so it runs in ``make signoff`` and not in CI.
    * - Integrations-ended count wraps
      - FAIL
      - cycle 1,841,356, record of run 65535 with ended 0
-   * - Records-replaced count wraps (mutant 107)
+   * - Records-replaced count wraps (mutant 108)
      - FAIL
      - replaced 188 for 65,535 at the first drain after the count stops
 

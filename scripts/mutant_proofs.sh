@@ -42,7 +42,7 @@ bad_rtl() {
   fi
 }
 
-# Bad units: the records-replaced count steps without saturation (mutant 107 of ifd), the
+# Bad units: the records-replaced count steps without saturation (mutant 108 of ifd), the
 # input unit takes beats during the SRAM clear, the lane enables of both parities load at
 # every start, and the spectrogram adds the SPG word on a first frame too
 bad_rtl replaced ifd_output.sv \

@@ -355,10 +355,11 @@ folder outside the checkout if you want the results to survive it.
   [doc/integration.rst](doc/integration.rst)).
 - **Scan.** The shift simulation has no real delays and simulates no
   capture. Shift-mode hold rests on the sign-off timing.
-- **Mutant survivors.** Mutants 91, 101 and 107 survive the testbench
-  (107 is caught by `make wrap-test`, which the mutant run does not use).
+- **Mutant survivors.** Mutants 91, 101 and 108 survive the testbench
+  (108 is caught by `make wrap-test`, which the mutant run does not use).
+  The numbers are those of the mutant run at commit 637d261.
   Each has a SymbiYosys proof under `tests/mutants/` (see Mutant survivors
-  in the verification guide). The proof of 107 catches it: the
+  in the verification guide). The proof of 108 catches it: the
   records-replaced count never falls except at reset, and saturating it in
   simulation needs 33,554,432 cycles. The proof of 101 shows `!dump_lock`
   redundant in the end-record send, and the proof of 91 shows that only a
@@ -399,7 +400,7 @@ folder outside the checkout if you want the results to survive it.
   STATUS reading after the count had stopped, and failed on two copies of
   the RTL,
   one whose integrations-ended count wraps and one whose records-replaced
-  count wraps (mutant 107). In its clean phase only 73 of 66,049 end
+  count wraps (mutant 108). In its clean phase only 73 of 66,049 end
   records reach the port; the rest are checked through the
   records-replaced count. The events-dropped and frames-skipped counts
   never step there, so their stop is not tested.
