@@ -154,15 +154,16 @@ nets left +4.2 ps and +11.0 ps on its own estimate. The 319 port
 registers lay within 35.9 ps of their mean arrival. Its route from the
 guides started at 19:22.
 
-Not reached yet
----------------
+Not reached
+-----------
 
-When this record was written the second pass was routing. The final
-stage, the GDS, the views and their read-back at SS and FF, the final
-clock report, the scan shift of the routed netlist, the four-state
-simulation, the wrap test and the full ``signoff run`` of both modes had
-not run, so the run has no sign-off figure for timing, IR drop, DRC or
-LVS. The clone was moved forward from bfd5b58 while it ran, to commits
-whose layout-stage inputs equal bfd5b58's (only the views, read-back,
-scan-shift, layout-check, fault and document files changed), so the
-stages after the ECO run the current scripts.
+The end of the session stopped the run during the second pass's route
+from the guides, and its build folder was not kept, so the run ended
+there. The final stage, the GDS, the views and their read-back at SS and
+FF, the final clock report, the scan shift of the routed netlist, the
+four-state simulation, the wrap test and the full ``signoff run`` of both
+modes never ran, and the run has no sign-off figure for timing, IR drop,
+DRC or LVS. The clone had been moved forward from bfd5b58 while it ran, to
+commits whose layout-stage inputs equal bfd5b58's (only the views,
+read-back, scan-shift, layout-check, fault and document files changed).
+The derivative's next full pass is run ifd2-2 (:doc:`ifd2_second`).

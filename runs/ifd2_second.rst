@@ -1,0 +1,114 @@
+Second full pass of the two-lane derivative (ifd2-2)
+====================================================
+
+Run ifd2-2 is ``make signoff DESIGN=ifd2 THREADS=14`` from a clean clone
+of commit d93e9de, placed beside the locked limits, with an empty build
+folder. It started at 03:27. It builds the RTL with the classifier's abort
+tracking and the STATUS bit 4 change, and the functional SDC with the read
+data bounded to three quarters of a ``clk`` period with latency counted.
+A first start at f94de8f (run ifd2-2a), with the read data bounded to half
+a period, was stopped at its clock-tree stage, where that bound failed
+(see below). Before the ECO's first pass the clone was moved forward to
+e8a8920, whose only layout-stage change is the ECO's rule that a pass
+keeps routes that meet every bar. Run one-2, the one-lane block's flow
+through global route at the same commits, ran beside it at the lowest
+priority.
+
+Figures are at SS for setup and FF for hold, from each stage's own report
+(``build/ifd2/reports/*_steps.txt``), with scan enable lifted from its
+case analysis as the flow does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Setup WNS (TNS)
+     - Hold WNS
+     - Cells
+     - Lane fence
+   * - Floorplan
+     - 03:32
+     - n/a
+     - n/a
+     - 15,573 in the fence
+     - 50.0%
+   * - Placement
+     - 03:45
+     - +0.5 ps (0), ideal clocks
+     - ideal clocks
+     - 69,553
+     - 53.8%
+   * - Clock trees
+     - 03:52
+     - +0.6 ps (0)
+     - +13.9 ps
+     - 84,184
+     - 59.1%
+   * - Shift hold
+     - 03:53
+     - n/a (shift)
+     - +19.9 ps (shift)
+     - 85,564
+     - 59.2%
+   * - Global route, after repair (overflow 0)
+     - 04:01
+     - -7.7 ps (-93.2 ps)
+     - +9.8 ps
+     - 86,356
+     - 59.4%
+
+Read data bound at the clock trees (run ifd2-2a)
+------------------------------------------------
+
+With the read data and error bounded to half a ``clk`` period and the
+clock latency counted, the clock-tree stage of the first start left 33
+paths short after its setup repair, all from ``u_csr/core_rdata`` or
+``core_slverr`` into the first stage of the response synchronizer:
+
+.. code-block:: text
+
+   -63.6  u_csr/core_rdata[31]$_SDFFCE_PP0P_/QN -> u_apb/u_response_sync.stage1[31]$_DFF_P_/D
+   -60.8  u_csr/core_rdata[15]$_SDFFCE_PP0P_/QN -> u_apb/u_response_sync.stage1[15]$_DFF_P_/D
+
+The path itself takes 102 ps (flop, inverter, one buffer), but the
+register sits on a gated ``clk`` branch at 430 ps of insertion, and the
+synchronizer's ``pclk`` insertion is 87 ps, so 444 ps plus 87 ps less
+setup and uncertainty leaves 38 ps for the path. The acknowledge follows
+a full period later plus its own flop's insertion, so the bound was
+raised to 666.7 ps (three quarters of a period), which keeps the data
+ahead of the acknowledge while the ``pclk`` insertion exceeds the
+acknowledge flop's ``clk`` insertion by less than 222 ps. On ifd2-2a's
+clock-tree database, read with placement estimates, the worst read data
+path then had +128.7 ps. Its placement already differed from ifd2-2's
+(the bound enters the timing-driven placement), so the run was started
+again from the synthesis.
+
+One-lane block at the same commit (one-2)
+-----------------------------------------
+
+Run one-2 is ``make grt DESIGN=ifd THREADS=14`` from a clean clone of
+d93e9de, at the lowest scheduling priority beside ifd2-2. Against run
+main-10, whose flow built release 1.0, the changed RTL and read data bound
+leave the one-lane block much as it was through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - one-2 setup (TNS), hold
+     - main-10 setup (TNS), hold
+   * - Placement
+     - +0.8 ps (0), 61,944 cells
+     - +2.4 ps (0), 61,904 cells
+   * - Clock trees, after hold repair
+     - +0.7 ps, +15.0 ps
+     - +2.0 ps, +7.1 ps
+   * - Global route, after repair (overflow 0)
+     - -7.0 ps (-41.8 ps), +13.2 ps, 78,224 cells
+     - -10.6 ps (-243.9 ps), +13.5 ps, 76,841 cells
+
+Legalization after the clock trees' hold repair left one-2 at -15.1 ps
+(-45.7 ps), which the global route stage repaired as above. Its lane
+fence reads 63.3% after global route. The run stopped at global route, as
+planned; the one-lane block's full pass and release sign-off have not run.
