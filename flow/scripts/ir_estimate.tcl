@@ -42,11 +42,17 @@ report_power > $reports/3_place_power.rpt
 # which is every 50 um along the strap, the size of the crossing. A point
 # between the crossings would feed through 25 um of thin M9 first.
 # Screen the grid
-# At the tool's default activity the block draws about 105 mW, 2.4 times the
-# 44.5 mW of the workload that sign-off's 3% limit is judged at, and the
-# estimate read 7.1% on a sound grid. The screen is 8% at that activity, so
-# that it catches a broken grid or missing feed points, not the limit.
-set screen_limit 8.0
+# At the tool's default activity the block draws about 2.4 times the power
+# of the workload that sign-off's 3% limit is judged at, so that limit can't
+# be the bar here. The screen judges the grid's effective resistance, the
+# worst drop over the supply current, so that it catches a broken grid or
+# missing feed points whatever the block draws. Its 0.377 ohm is 8% of the
+# supply at the one-lane block's 104 mW. Sound grids read 0.349 ohm (one
+# lane) and 0.343 ohm (two lanes), and the planted weak grid over 3 ohm.
+set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+set current [expr {$power / $supply}]
+set screen_ohms 0.377
+puts [format "IR estimate: %.1f mW, %.1f mA from the supply" [expr {1e3 * $power}] [expr {1e3 * $current}]]
 set misses {}
 set results {}
 foreach net_name {VDD VSS} {
@@ -95,9 +101,9 @@ foreach net_name {VDD VSS} {
     set worst [expr {max($worst, $drop)}]
   }
   close $stream
-  lappend results [format "%s worst drop %.1f mV, %.2f%% of %.1f V" $net_name [expr {1e3 * $worst}] \
-    [expr {100 * $worst / $supply}] $supply]
-  if {100 * $worst / $supply > $screen_limit} {
+  lappend results [format "%s worst drop %.1f mV, %.2f%% of %.1f V, %.3f ohm" $net_name [expr {1e3 * $worst}] \
+    [expr {100 * $worst / $supply}] $supply [expr {$worst / $current}]]
+  if {$worst / $current > $screen_ohms} {
     lappend misses $net_name
   }
 }
@@ -109,7 +115,7 @@ foreach line $results {
 }
 close $stream
 if {[llength $misses]} {
-  puts "IR estimate: FAIL, $misses above the $screen_limit% screen"
+  puts "IR estimate: FAIL, $misses above the $screen_ohms ohm screen"
   exit 1
 }
-puts "IR estimate: pass, both rails under the $screen_limit% screen"
+puts "IR estimate: pass, both rails under the $screen_ohms ohm screen"

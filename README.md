@@ -206,7 +206,7 @@ placement.
 | `make clock-report` | insertion delay, skew and port-register spread, one corner a session; fails on a port register outside its window or a clock pin over 60 ps at TT |
 | `make slew-survey` | every net with more than 32 loads or a load pin above 272 ps (85% of the slew limit), one corner a session, for `STAGE` |
 | `make check-layout` | holds the placed design and the flow settings to the floorplan and scan targets |
-| `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails above an 8% screen |
+| `make ir-estimate` | static IR drop at placement, at the tool's default activity; fails when the worst drop over the supply current, the grid's effective resistance, passes 0.377 ohm (8% of the supply at the one-lane block's 104 mW) |
 | `make scan-shift` | flushes every scan chain of the routed netlist |
 | `make wrap-test` | the integration number's wrap and the counts' stop at 65,535, about 35.7 million cycles in a bench of its own (`tests/wrap/`) |
 | `make views`, `make readback` | the hand-off views, and their read-back on a wrapper as the chip reads them (see [doc/integration.rst](doc/integration.rst)) |
@@ -256,28 +256,17 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **`ifd2` first pass unfinished.** Run ifd2-1 had routed the derivative,
-  routed the ECO's first pass and made the second pass's repairs when this
-  README was written. The second pass's route, the final stage, GDS, views, their read-back at SS and
-  FF, the final clock report, scan shift and the full `signoff run` in
-  both modes are still to come, so `ifd2` has no routed GDS, no sign-off
-  verdict and no static IR figure yet (see
-  [runs/ifd2_first.rst](runs/ifd2_first.rst)).
-- **`ifd2` placement IR screen.** The placement estimate of the clean
-  two-lane block reads 8.23% on VDD against the 8% screen set for the
-  one-lane block's 7.1%, at the tool's default activity, so the planted
-  weak grid of the IR fault can't be told apart (`signoff/pending`).
-  Sign-off's IR at the workload power has not been run on `ifd2`.
-- **`ifd2` port register of `scan_in[0]`.** At the clock-tree stage the
-  first flop of chain 0, `u_spectrogram/g_entry[1].odd_half[1]` in a gated
-  spectrogram tree, lies 56.3 ps from the mean arrival against 44.4 ps, so
-  the planted clock-port fault can't be told apart there
-  (`signoff/pending`). On sign-off's parasitics of the detailed route,
-  the ECO read every port register within 35.1 ps.
-- **`ifd2` hold repair at the clock-tree stage.** Hold repair stopped with
-  RSZ-0064 at -62.6 ps on scan inputs behind a register-file branch that
-  arrives 124 ps later than its scan neighbour's. Global route repaired it
-  to +11.4 ps, and the ECO read +2.7 ps before its repair.
+- **Sign-off of the current commit.** The one-lane block with the RTL and
+  SDC of commit f94de8f and later has been built through global route
+  only (run one-2); its full pass and its release sign-off at the release
+  bars have not run, so release 1.0's hand-off stays that of commit
+  f7d2cc0. The two-lane block's full pass, run ifd2-2, is described in
+  [runs/ifd2_second.rst](runs/ifd2_second.rst).
+- **`ifd2` grid.** The placement estimate reads the two-lane grid's
+  effective resistance as the one-lane grid's (0.343 ohm against 0.349
+  ohm), but at its higher power the drop on VDD is 8.63% against 7.41% at
+  the tool's default activity (runs ifd2-2 and one-2). Sign-off's IR at
+  the workload power is judged in ifd2-2.
 - **CI time.** Both levels side by side take about 42 minutes against the
   20-minute aim, most of it in the two-lane synthesis and placement.
 - **Release 1.1.** The release build of both blocks from clean clones
