@@ -57,6 +57,24 @@ case analysis as the flow does.
      - +9.8 ps
      - 86,356
      - 59.4%
+   * - Detailed route, 0 violations, 0 antenna violations
+     - 04:54 (49 min of routing)
+     - -8.3 ps (-86.9 ps), sign-off SPEF
+     - -0.9 ps
+     -
+     -
+   * - ECO pass 1, functional session
+     - 05:00
+     - +4.2 ps (0), ECO estimate
+     - +11.1 ps
+     - 155 cells changed, 318 nets
+     - 59.5%
+   * - ECO pass 1, shift session at FF
+     - 05:02
+     - n/a (shift)
+     - +7.7 ps, every bar met, nothing repaired
+     - 0 cells changed
+     - 59.5%
 
 Read data bound at the clock trees (run ifd2-2a)
 ------------------------------------------------
@@ -112,3 +130,20 @@ Legalization after the clock trees' hold repair left one-2 at -15.1 ps
 (-45.7 ps), which the global route stage repaired as above. Its lane
 fence reads 63.3% after global route. The run stopped at global route, as
 planned; the one-lane block's full pass and release sign-off have not run.
+
+Detailed route and the ECO's first pass
+---------------------------------------
+
+The detailed route ended with no violation after seven iterations (22,729
+markers after the first), in 49 minutes at a peak of 32 GB, with
+452,081 um of wire and 834,991 vias. On sign-off's parasitics of its routes
+the first ECO pass read -8.3 ps of setup and -0.9 ps of hold at FF, with
+every port register of ``clk`` within 33.1 ps of the mean arrival of
+360.3 ps. The register of ``evt_tvalid`` had a clock pin at 73.7 ps at SS,
+on a leaf 117 um long, and got a leaf buffer of its own. Three clock
+leaves were made stronger, and the six SRAM clock pins read 62.1 ps to
+62.7 ps at SS behind their ICGx4 gates, which the ECO leaves as they are.
+The pass changed 155 cells and 318 nets, to +4.2 ps of setup and +11.1 ps
+of hold on its own estimate, and its shift session found hold at +7.7 ps
+and nothing to repair. The pass then routed every signal net again from
+the guides, from 05:02.
