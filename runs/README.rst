@@ -326,7 +326,7 @@ records named in the last column give the cause and the fix.
      - :doc:`one_lane_check`
    * - ifd2-1 (``ifd2``)
      - bfd5b58, moved forward to 5d2d900 with equal layout inputs
-     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; unfinished, in the ECO's second route when recorded
+     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; stopped by the session's end in the ECO's second route, build lost
      - +0.2 (sign-off SPEF of ECO pass 1)
      - 0
      - +6.8 (same)
@@ -334,6 +334,36 @@ records named in the last column give the cause and the fix.
      - 0 (router)
      - 88,430 (global route)
      - :doc:`ifd2_first`
+   * - ifd2-2a (``ifd2``)
+     - f94de8f
+     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads, stopped at the clock trees: the read data bound of half a ``clk`` period failed by up to 63.6 ps
+     - -63.6 (clock trees)
+     - -1,424.8
+     - +15.0
+     - n/a
+     - n/a
+     - 84,026
+     - :doc:`ifd2_second`
+   * - one-2
+     - d93e9de
+     - ``make grt`` (``ifd``) from a clean clone at 14 threads, lowest priority, with the fixed RTL and read data bound
+     - -7.0
+     - -41.8
+     - +13.2
+     - 0
+     - n/a
+     - 78,224
+     - :doc:`ifd2_second`
+   * - ifd2-2 (``ifd2``)
+     - d93e9de, moved forward to e8a8920 and 937390e before the ECO with equal stage inputs
+     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; detailed route 0 violations
+     - -8.3 (sign-off SPEF of the detailed route)
+     - -86.9
+     - -0.9 (same)
+     - 0
+     - 0 (router)
+     - 86,356 (global route)
+     - :doc:`ifd2_second`
 
 The trial row combines the placement and clock tree of one commit with the
 routing stages of the next, in a scratch folder; no make target rebuilds
