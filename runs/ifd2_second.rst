@@ -147,3 +147,15 @@ The pass changed 155 cells and 318 nets, to +4.2 ps of setup and +11.1 ps
 of hold on its own estimate, and its shift session found hold at +7.7 ps
 and nothing to repair. The pass then routed every signal net again from
 the guides, from 05:02.
+
+Sign-off IR on the detailed route
+---------------------------------
+
+``signoff run signoff/ifd2.toml --only power,ir`` on a copy of the
+detailed route's database, with its supplies joined by ``global_connect``
+(on the database as written, 20,952 cells had their supply pins on no net,
+which the final stage joins), read 54.2 mW on the ``workload`` run and a
+static drop of 2.65% (18.5 mV) on VDD and 1.68% (11.7 mV) on VSS, against
+3%. The worst VDD point is a clock buffer of lane 0 at (74.4, 128.3) um,
+in the fence below the north edge, 39 um from the nearest VDD strap
+crossing. The one-lane block read 2.33% at 44.8 mW in release 1.0.
