@@ -75,6 +75,30 @@ case analysis as the flow does.
      - +7.7 ps, every bar met, nothing repaired
      - 0 cells changed
      - 59.5%
+   * - ECO pass 1, route from the guides, 0 violations
+     - 05:55 (53 min)
+     -
+     -
+     - every signal net
+     -
+   * - ECO pass 2, functional session
+     - 06:02
+     - -1.6 ps (-2.0 ps) before, sign-off SPEF of pass 1's routes; +4.3 ps after
+     - +4.8 ps before, +11.1 ps after
+     - 6 cells changed, 14 nets
+     - 59.5%
+   * - ECO pass 2, shift session at FF
+     - 06:03
+     - n/a (shift)
+     - +8.1 ps, every bar met, nothing repaired
+     - 0 cells changed
+     - 59.5%
+   * - ECO pass 2, route from the guides
+     - stopped at its start, 06:03
+     -
+     -
+     - every signal net
+     -
 
 Read data bound at the clock trees (run ifd2-2a)
 ------------------------------------------------
@@ -159,3 +183,21 @@ static drop of 2.65% (18.5 mV) on VDD and 1.68% (11.7 mV) on VSS, against
 3%. The worst VDD point is a clock buffer of lane 0 at (74.4, 128.3) um,
 in the fence below the north edge, 39 um from the nearest VDD strap
 crossing. The one-lane block read 2.33% at 44.8 mW in release 1.0.
+
+The ECO's second pass
+---------------------
+
+The first pass's route from the guides took 53 minutes and ended with no
+violation. On sign-off's parasitics of those routes the second pass read
+-1.6 ps of setup (-2.0 ps in total) and +4.8 ps of hold, below the bars of
+0 ps and 6 ps, so it repaired: 6 cells and 14 nets, to +4.3 ps and
++11.1 ps on its own estimate. Every port register lay within 32.8 ps of
+the mean arrival, and the SRAM clock pins read 62.1 ps to 62.8 ps at SS.
+The shift session read +8.1 ps and kept its routes. The pass then had to
+route every signal net from the guides again, which takes about 31 GB,
+while the one-lane block's detailed route (the release sign-off of the
+same RTL) had started at 05:55 and took 23 GB of the machine's 47 GB. The
+two-lane run was therefore stopped at the start of that route, at 06:03.
+Its build holds every database up to ``5_4_eco_placed.odb``, and
+``make signoff DESIGN=ifd2 THREADS=14`` in the same clone repeats the
+second pass from its functional session and goes on from there.
