@@ -118,6 +118,32 @@ foreach inst $port_registers {
       set best [list $net $distance $arrival]
     }
   }
+  # Give a late register with no leaf near a buffer of its own on the trunk
+  # The long wire of its leaf makes it late. A buffer beside it, driven from
+  # the net that feeds its leaf buffer, skips that wire for one buffer stage
+  # of its own, which cost about 45 ps on main-3.
+  set leaf_driver [driver_of $old_net]
+  if {$best eq {} && $offset >= 0.85 * $limit && $leaf_driver ne "NULL" && [is_buffer [$leaf_driver getInst]]} {
+    set leaf_buffer [$leaf_driver getInst]
+    set skipped [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+                       - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]}]
+    set predicted [expr {$offset - $skipped + 45.0}]
+    if {abs($predicted) < 0.85 * $limit} {
+      set trunk_net [[$leaf_buffer findITerm A] getNet]
+      set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
+      set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $trunk_net
+      [$buffer findITerm Y] connect $net
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      step_report [format "Port register %s %+.1f ps from the mean, no leaf near (nearest %s), given its own %s on %s, about %+.1f ps" \
+        [$inst getName] $offset $nearest [$leaf_master getName] [$trunk_net getName] $predicted]
+      continue
+    }
+  }
   if {$best eq {} && $slew >= $clock_slew_limit && $offset + 45.0 < $limit} {
     set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
     set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
