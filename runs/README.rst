@@ -345,15 +345,15 @@ records named in the last column give the cause and the fix.
      - 84,026
      - :doc:`ifd2_second`
    * - one-2
-     - d93e9de
-     - ``make grt`` (``ifd``) from a clean clone at 14 threads, lowest priority, with the fixed RTL and read data bound
+     - d93e9de, moved forward to 9c00890 and 6c4ad15 with equal stage inputs through detailed route
+     - ``make grt`` (``ifd``) from a clean clone at 14 threads, lowest priority, with the fixed RTL and read data bound, then ``make signoff`` in the same clone; detailed route 0 violations, port register ``evt_tvalid`` 47.5 ps from the mean
      - -7.0
      - -41.8
      - +13.2
      - 0
      - n/a
      - 78,224
-     - :doc:`ifd2_second`
+     - :doc:`one_lane_fix`
    * - ifd2-2 (``ifd2``)
      - d93e9de, moved forward to e8a8920 and 937390e before the ECO with equal stage inputs
      - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; detailed route 0 violations

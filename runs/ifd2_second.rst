@@ -10,9 +10,8 @@ A first start at f94de8f (run ifd2-2a), with the read data bounded to half
 a period, was stopped at its clock-tree stage, where that bound failed
 (see below). Before the ECO's first pass the clone was moved forward to
 e8a8920, whose only layout-stage change is the ECO's rule that a pass
-keeps routes that meet every bar. Run one-2, the one-lane block's flow
-through global route at the same commits, ran beside it at the lowest
-priority.
+keeps routes that meet every bar. Run one-2, the one-lane block's pass at the same commits
+(:doc:`one_lane_fix`), ran beside it.
 
 Figures are at SS for setup and FF for hold, from each stage's own report
 (``build/ifd2/reports/*_steps.txt``), with scan enable lifted from its
@@ -126,35 +125,6 @@ path then had +128.7 ps. Its placement already differed from ifd2-2's
 (the bound enters the timing-driven placement), so the run was started
 again from the synthesis.
 
-One-lane block at the same commit (one-2)
------------------------------------------
-
-Run one-2 is ``make grt DESIGN=ifd THREADS=14`` from a clean clone of
-d93e9de, at the lowest scheduling priority beside ifd2-2. Against run
-main-10, whose flow built release 1.0, the changed RTL and read data bound
-leave the one-lane block much as it was through global route:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - one-2 setup (TNS), hold
-     - main-10 setup (TNS), hold
-   * - Placement
-     - +0.8 ps (0), 61,944 cells
-     - +2.4 ps (0), 61,904 cells
-   * - Clock trees, after hold repair
-     - +0.7 ps, +15.0 ps
-     - +2.0 ps, +7.1 ps
-   * - Global route, after repair (overflow 0)
-     - -7.0 ps (-41.8 ps), +13.2 ps, 78,224 cells
-     - -10.6 ps (-243.9 ps), +13.5 ps, 76,841 cells
-
-Legalization after the clock trees' hold repair left one-2 at -15.1 ps
-(-45.7 ps), which the global route stage repaired as above. Its lane
-fence reads 63.3% after global route. The run stopped at global route, as
-planned; the one-lane block's full pass and release sign-off have not run.
-
 Detailed route and the ECO's first pass
 ---------------------------------------
 
@@ -198,6 +168,17 @@ route every signal net from the guides again, which takes about 31 GB,
 while the one-lane block's detailed route (the release sign-off of the
 same RTL) had started at 05:55 and took 23 GB of the machine's 47 GB. The
 two-lane run was therefore stopped at the start of that route, at 06:03.
-Its build holds every database up to ``5_4_eco_placed.odb``, and
-``make signoff DESIGN=ifd2 THREADS=14`` in the same clone repeats the
-second pass from its functional session and goes on from there.
+Its build held every database up to ``5_4_eco_placed.odb``.
+
+At 07:10 the one-lane run's first ECO pass was stopped instead (see
+:doc:`one_lane_fix`), and the two-lane run was resumed with ``make signoff
+DESIGN=ifd2 THREADS=14 SIGNOFF_FLAGS=--record`` in the same clone, moved
+forward to 6c4ad15. Its two ECO changes since e8a8920 could not have
+changed the first pass: the clock pin bar (937390e) only decides whether a
+pass keeps its routes, and the first pass failed on setup and hold anyway,
+and the rule for late port registers with no leaf near (6c4ad15) needs a
+register at least 37.7 ps late, while the first pass's worst was 33.1 ps.
+The dates of the first pass's parasitics and database and of the second
+pass's parasitics were therefore set forward by hand after the pull, so
+that make kept them, and the second pass ran again from its functional
+session.

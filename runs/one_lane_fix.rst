@@ -1,0 +1,73 @@
+One-lane block after the three fixes (one-2)
+============================================
+
+Run one-2 builds the one-lane block with the RTL and constraints of the
+fixes to the classifier's abort tracking, STATUS bit 4 and the read data
+bound, for a new sign-off of release 1.0. It began as ``make grt DESIGN=ifd
+THREADS=14`` from a clean clone of d93e9de at 03:27, at the lowest
+scheduling priority beside run ifd2-2 (:doc:`ifd2_second`), and went on
+from global route with ``make signoff DESIGN=ifd THREADS=14
+SIGNOFF_FLAGS=--record`` in the same clone at 05:55, moved forward to
+9c00890, whose only layout-stage change is the ECO's rule that a pass keeps
+routes that meet every bar.
+
+Run one-2 is ``make grt DESIGN=ifd THREADS=14`` from a clean clone of
+d93e9de, at the lowest scheduling priority beside ifd2-2. Against run
+main-10, whose flow built release 1.0, the changed RTL and read data bound
+leave the one-lane block much as it was through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - one-2 setup (TNS), hold
+     - main-10 setup (TNS), hold
+   * - Placement
+     - +0.8 ps (0), 61,944 cells
+     - +2.4 ps (0), 61,904 cells
+   * - Clock trees, after hold repair
+     - +0.7 ps, +15.0 ps
+     - +2.0 ps, +7.1 ps
+   * - Global route, after repair (overflow 0)
+     - -7.0 ps (-41.8 ps), +13.2 ps, 78,224 cells
+     - -10.6 ps (-243.9 ps), +13.5 ps, 76,841 cells
+
+Legalization after the clock trees' hold repair left one-2 at -15.1 ps
+(-45.7 ps), which the global route stage repaired as above. Its lane
+fence reads 63.3% after global route.
+
+Detailed route and the first ECO pass
+-------------------------------------
+
+The detailed route took 56 minutes (05:55 to 06:51) and ended with no
+violation. On sign-off's parasitics of its routes the first ECO pass read
+-4.7 ps of setup (-13.7 ps in total) and +4.7 ps of hold, and repaired 12
+cells and 28 nets to +4.4 ps and +11.1 ps on its own estimate. Its shift
+session read +9.5 ps and kept its routes. The port registers of ``clk``
+lay within 47.5 ps of their mean arrival of 340.1 ps, beyond the 44.4 ps
+window:
+
+.. code-block:: text
+
+   Port register u_output/evt_tvalid$_SDFFE_PP0P_ +47.5 ps from the mean, clock slew 49.1 ps,
+   no leaf found (nearest 103.626 7 26.132821552895393 clknet_leaf_42_clk_regs)
+
+The ``evt_tvalid`` register stands at (253.6, 4.3) um in the port strip,
+57 um from its leaf buffer at (204.6, 12.4) um, which also drives
+``u_output/skid_valid`` 49 um the other way. Its clock arrives 60.7 ps
+after the leaf buffer's input, and the nearest other leaf of its branch is
+104 um away. Its clock pin switches in 49.1 ps, under the 55 ps at which
+the ECO gives a register a leaf buffer of its own, and such a buffer on the
+old leaf would only make it later. Release 1.0's tree had no such register
+(30.2 ps at worst). Commit 6c4ad15 gives a late port register with no leaf
+near a buffer of its own, driven from the net that feeds its leaf buffer.
+On a copy of the detailed route the first pass's functional session then
+gave ``evt_tvalid`` a BUFx8 on ``clknet_3_5_0_clk_regs``, predicted at
++31.7 ps.
+
+The first pass's route from the guides had started without that rule at
+07:00. It was stopped at 07:10, both because its routes would not be what
+the committed flow builds and to let the two-lane run route its second
+pass, and the run is to go on from the first pass's functional session
+once that route has ended.
+
