@@ -263,11 +263,14 @@ folder outside the checkout if you want the results to survive it.
 ## Open items
 
 - **Sign-off of the current commit.** The one-lane block with the RTL and
-  SDC of commit f94de8f and later has been built through global route
-  only (run one-2); its full pass and its release sign-off at the release
-  bars have not run, so release 1.0's hand-off stays that of commit
-  f7d2cc0. The two-lane block's full pass, run ifd2-2, is described in
-  [runs/ifd2_second.rst](runs/ifd2_second.rst).
+  SDC of commit f94de8f and later (run one-2, see
+  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)) has been routed with no
+  violation. Its clock tree left the `evt_tvalid` port register 47.5 ps
+  from the mean arrival, beyond the 44.4 ps window, which the ECO now
+  mends with a buffer of its own (commit 6c4ad15). Its ECO passes, views
+  and sign-off at the release bars have not run, so release 1.0's hand-off
+  stays that of commit f7d2cc0. The two-lane block's full pass, run
+  ifd2-2, is described in [runs/ifd2_second.rst](runs/ifd2_second.rst).
 - **`ifd2` grid.** The placement estimate reads the two-lane grid's
   effective resistance as the one-lane grid's (0.343 ohm against 0.349
   ohm), but at its higher power the drop on VDD is 8.63% against 7.41% at
