@@ -92,11 +92,17 @@ case analysis as the flow does.
      - +8.1 ps, every bar met, nothing repaired
      - 0 cells changed
      - 59.5%
-   * - ECO pass 2, route from the guides
-     - stopped at its start, 06:03
+   * - ECO pass 2, route from the guides (second attempt), 0 violations
+     - 08:02 (49 min)
      -
      -
      - every signal net
+     -
+   * - Final stage and GDS
+     - 08:04
+     - n/a
+     - n/a
+     - 86,499, 11,601 um2, SLVT 303 (0.4%)
      -
 
 Read data bound at the clock trees (run ifd2-2a)
@@ -182,3 +188,32 @@ The dates of the first pass's parasitics and database and of the second
 pass's parasitics were therefore set forward by hand after the pull, so
 that make kept them, and the second pass ran again from its functional
 session.
+
+Final stage, views and the project's checks
+-------------------------------------------
+
+The resumed second pass repeated its sessions (-1.6 ps and +4.8 ps before,
+6 cells and 14 nets, +4.3 ps and +11.1 ps after) and routed every signal
+net from the guides in 2,927 s with no violation. The final stage wrote
+86,499 cells (11,601 um2, 303 SLVT) and the GDS at 08:04.
+
+The views were written one corner a session from sign-off's parasitics of
+the final database, and the read-back passed at both corners (views
+against the block, in ps):
+
+.. code-block:: text
+
+   slow  group   budget   setup  block   diff    hold  block   diff
+         bin_in     355   210.9  178.4   32.4   117.5   93.3   24.2
+         event_out  400   265.9  274.2   -8.3    92.6   61.3   31.3
+         apb_out   2500  1933.8 1943.1   -9.4   443.3  415.2   28.1
+         scan_out   100   489.6  498.0   -8.4   140.0  110.8   29.3
+   READBACK PASS at slow
+   READBACK PASS at fast
+
+The clock report on the final database passed at SS, TT and FF: every
+port register of ``clk`` within 33.3 ps of the mean arrival at SS
+(``evt_tdata[84]``), 23.8 ps at TT and 22.9 ps at FF, and the slowest clock
+pin at 54.8 ps at TT (0 of 11,189 over 60 ps).
+
+.. image:: ../doc/images/ifd2_routed.png
