@@ -117,9 +117,9 @@ Two-lane derivative).
 constraints, run ifd2-2 (`make signoff DESIGN=ifd2 THREADS=14` from a
 clean clone of commit d93e9de, see
 [runs/ifd2_second.rst](runs/ifd2_second.rst)), is the source of the layout
-figures below. It has routed the block and the ECO's first pass, and was
-stopped at the start of the second pass's route to leave the machine's
-memory to the one-lane release run. The earlier pass, run ifd2-1
+figures below. It has routed the block and both ECO passes, written the
+GDS and the views, and passed the read-back, clock report, scan shift and
+four-state checks. The earlier pass, run ifd2-1
 ([runs/ifd2_first.rst](runs/ifd2_first.rst)), ended in its second pass's
 route too. Run one-1 rebuilt the one-lane block at commit bfd5b58, after
 the derivative's changes to shared scripts, and every database through
@@ -132,18 +132,21 @@ global route equals release 1.0's by `cmp` (see
 | Sweep at two lanes | 16 offsets in 8 integrations | bit-exact against the model | met | bench on `ifd2`, `sweep` |
 | Line and branch coverage | 90% | 99.47% and 97.70% | met | bench on `ifd2` at 637d261 |
 | Mutants caught | 85% and 70% (control) | 90% and 75%; each of the eight survivors has a proof that it changes no output (`make proofs`) | met | bench on `ifd2` at 637d261 |
-| Four-state simulation after reset | no unknown | 251 control signals known, 132 clock gates checked | met | `make fourstate DESIGN=ifd2` at f94de8f |
+| Four-state simulation after reset | no unknown | 251 control signals known, 132 clock gates checked | met | ifd2-2, `make fourstate` |
 | Outline | 2:1, 52% start | 279.72 x 139.86 um (39,122 um2), 51.8% at floorplan | frozen | ifd2-1, ifd2-2 |
 | Pins | 1.0's coordinates | 332 of 332 signal pins at 1.0's position and layer | met | ifd2-1 floorplan |
-| Cells (ceiling 100,000) | | 69,553 after placement, 86,356 after global route | | ifd2-2 |
+| Cells (ceiling 100,000) | | 69,553 after placement, 86,499 final (11,601 um2, SLVT 0.4%) | met | ifd2-2 |
 | Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 59.4% at global route, 59.5% after the ECO's passes | met so far | ifd2-2 |
 | Scan chains | 8, within 10% | 1,398 or 1,399 flops, 0.1% spread | met | ifd2-2 placement |
 | Setup at SS | 0 ps | -8.3 ps after detailed route, -1.6 ps after ECO pass 1's route, on sign-off's parasitics; +4.3 ps after ECO pass 2's repair (its estimate) | open | ifd2-2 |
 | Hold at FF | 0 ps, +6 ps for flat timing | -0.9 ps after detailed route, +4.8 ps after ECO pass 1's route, on sign-off's parasitics; +11.1 ps after ECO pass 2's repair (its estimate); shift +8.1 ps | open | ifd2-2 |
-| Port registers against the mean arrival | 44.4 ps | 32.8 ps at SS on ECO pass 1's routes | met so far | ifd2-2 ECO |
-| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after ECO pass 1's route | met so far | ifd2-2 |
+| Port registers against the mean arrival | 44.4 ps | 33.3 ps at SS, 23.8 ps at TT, 22.9 ps at FF on the final database | met | ifd2-2, `make clock-report` |
+| Clock pin slew at TT | 60 ps | 54.8 ps, 0 of 11,189 pins over | met | ifd2-2, `make clock-report` |
+| Views and read-back | every group within its budget | LEF, netlist, SDC of both modes, GDS, SPEF and Liberty at SS and FF; READBACK PASS at SS and FF | met | ifd2-2, `make views readback` |
+| Scan chains after routing | 8 shift | 8 of 8 chains, also with `clk` 3 ns behind `pclk` | met | ifd2-2, `make scan-shift` |
+| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after each ECO pass's route | met so far | ifd2-2 |
 | Static IR drop per rail | 3% | 2.65% (18.5 mV) on VDD, 1.68% on VSS at 54.2 mW, on the detailed route | met so far | ifd2-2, `signoff run --only power,ir` |
-| GDS, DRC, LVS, views, sign-off | | not reached | open | ifd2-2 |
+| DRC, LVS, sign-off timing | | `signoff run` running | open | ifd2-2 |
 
 ## RTL freeze
 
