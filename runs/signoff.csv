@@ -13,3 +13,17 @@ ifd,setup_slack_ns,0.002154
 ifd,synth_cells,62301
 ifd,timed_endpoints,43592
 ifd,wire_length_um,396380
+ifd2,bench_bins_per_cycle,1
+ifd2,cell_area_um2,11601.2
+ifd2,core_area_um2,37327.7
+ifd2,die_area_um2,39121.6
+ifd2,excepted_endpoints,162
+ifd2,exceptions,12
+ifd2,hold_slack_ns,0.009468
+ifd2,max_delays_ns,1.55556
+ifd2,period_ns,0.888889
+ifd2,power_mw,54.1703
+ifd2,setup_slack_ns,0.002421
+ifd2,synth_cells,70437
+ifd2,timed_endpoints,47634
+ifd2,wire_length_um,452224
