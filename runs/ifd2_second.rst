@@ -217,3 +217,73 @@ port register of ``clk`` within 33.3 ps of the mean arrival at SS
 pin at 54.8 ps at TT (0 of 11,189 over 60 ps).
 
 .. image:: ../doc/images/ifd2_routed.png
+
+Both scan shift runs of the routed netlist passed (8 of 8 chains of 1,398
+or 1,399 flops over 1,559 cycles, also with ``clk`` 3 ns behind ``pclk``),
+the four-state simulation passed (251 control signals, 132 of 132 clock
+gates), and the wrap test passed.
+
+Sign-off
+--------
+
+The clone was moved forward to f679960 (only documents and run records
+changed) before the sign-off step, which ran as ``signoff run
+signoff/ifd2.toml -j 14 --record`` from 08:39 to 09:00, beside the
+one-lane run's ECO:
+
+.. code-block:: text
+
+   PASS  slack        ...
+   PASS  drc          3 of 3 items passed, 958 s
+   PASS  clocks       13 of 13 items passed, 1034 s
+   PASS  ir           2 of 2 items passed, 1085 s
+   FAIL  rtl          6 of 7 items passed, 1174 s
+           fail random: 7 differences from the RTL in 64 random runs of 20000 cycles: evt_tdata[10] in cycle 0,
+           evt_tdata[11] in cycle 0, evt_tdata[12] in cycle 0, evt_tdata[13] in cycle 0, evt_tdata[14] in cycle 0 and 2 more
+   PASS  routing      5 of 5 items passed, 1265 s
+   PASS  faults       4 of 4 items passed, 105 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ifd2 (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, functional
+     - +2.4 ps
+     - +137.8 ps
+     - +208.5 ps
+   * - Hold slack, functional
+     - +31.0 ps
+     - +20.2 ps
+     - +10.7 ps
+   * - Hold slack, scan shift
+     - +31.0 ps
+     - +20.2 ps
+     - +9.5 ps
+   * - Mean ``clk`` arrival
+     - 360.3 ps
+     - 272.6 ps
+     - 223.4 ps
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, structure, crossings, placement, macros, grid, power, lvs,
+corners, parasitics, electrical, sdc, constrained, exceptions and goals.
+Power on the ``workload`` run is 54.17 mW, and static IR drop 2.65%
+(18.6 mV) on VDD. The wire length is 452,224 um with 836,784 vias, cell
+area 11,601 um2 in 86,499 cells, 58.5% of the core with the SRAMs.
+
+The one miss is ``rtl:random``. The same check proves all 164 outputs,
+11,120 of 11,296 registers' next states and every clock and reset equal to
+the RTL, and it compared the netlist with an optimised reading of the RTL
+(``read_slang-optimised``). Its random runs differ only in cycle 0, before
+the first clock edge, on output bits whose registers have no reset. This
+is the same pattern as the earlier release runs relcheck and relcheck2 on
+the one-lane block (13 differences on ``evt_tdata[5]`` to ``[9]`` in cycle
+0, see :doc:`release_trial`). The item stands in ``signoff/pending`` as a
+``tool:`` row. The testbench on the synthesized netlist (sign-off's
+gatesim, all 12 runs from four start states) passes. Why the check reads
+the RTL optimised in this run was not found.
