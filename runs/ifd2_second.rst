@@ -228,12 +228,12 @@ Sign-off
 
 The clone was moved forward to f679960 (only documents and run records
 changed) before the sign-off step, which ran as ``signoff run
-signoff/ifd2.toml -j 14 --record`` from 08:39 to 09:00, beside the
+signoff/ifd2.toml -j 14 --record`` from 08:37 to 08:59, beside the
 one-lane run's ECO:
 
 .. code-block:: text
 
-   PASS  slack        ...
+   PASS  slack        36 of 36 items passed, 640 s
    PASS  drc          3 of 3 items passed, 958 s
    PASS  clocks       13 of 13 items passed, 1034 s
    PASS  ir           2 of 2 items passed, 1085 s
