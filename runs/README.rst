@@ -355,14 +355,14 @@ records named in the last column give the cause and the fix.
      - 78,224
      - :doc:`one_lane_fix`
    * - ifd2-2 (``ifd2``)
-     - d93e9de, moved forward to e8a8920 and 937390e before the ECO with equal stage inputs
-     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads; detailed route 0 violations
-     - -8.3 (sign-off SPEF of the detailed route)
-     - -86.9
-     - -0.9 (same)
+     - d93e9de, moved forward to e8a8920, 937390e, 6c4ad15 and f679960 with equal stage inputs
+     - ``make signoff DESIGN=ifd2`` from a clean clone at 14 threads, resumed with ``SIGNOFF_FLAGS=--record``: SIGNOFF FAIL, 28 checks passed, ``rtl:random`` alone (a ``tool:`` row)
+     - +2.4 (sign-off)
      - 0
-     - 0 (router)
-     - 86,356 (global route)
+     - +10.7 (sign-off, FF, func); +9.5 (shift, FF)
+     - 0
+     - 0
+     - 86,499
      - :doc:`ifd2_second`
 
 The trial row combines the placement and clock tree of one commit with the

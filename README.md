@@ -113,13 +113,15 @@ derived once from the two-lane synthesis and frozen, is 279.72 x 139.86 um,
 and its pins stand where 1.0's do (see the floorplan guide, section
 Two-lane derivative).
 
-**`ifd2` is not signed off.** Its full pass at the current RTL and
-constraints, run ifd2-2 (`make signoff DESIGN=ifd2 THREADS=14` from a
+**`ifd2` is not signed off.** Its sign-off fails on one item, the random
+runs of `rtl` (see the table), which the same check's proof of every
+output contradicts and which `signoff/pending` lists as a `tool:` row. Its
+full pass at the current RTL and constraints, run ifd2-2 (`make signoff DESIGN=ifd2 THREADS=14` from a
 clean clone of commit d93e9de, see
 [runs/ifd2_second.rst](runs/ifd2_second.rst)), is the source of the layout
-figures below. It has routed the block and both ECO passes, written the
-GDS and the views, and passed the read-back, clock report, scan shift and
-four-state checks. The earlier pass, run ifd2-1
+figures below. It routed the block and both ECO passes, wrote the GDS and
+the views, passed the read-back, clock report, scan shift, four-state and
+wrap checks, and ran `signoff run --record` at commit f679960. The earlier pass, run ifd2-1
 ([runs/ifd2_first.rst](runs/ifd2_first.rst)), ended in its second pass's
 route too. Run one-1 rebuilt the one-lane block at commit bfd5b58, after
 the derivative's changes to shared scripts, and every database through
@@ -138,15 +140,16 @@ global route equals release 1.0's by `cmp` (see
 | Cells (ceiling 100,000) | | 69,553 after placement, 86,499 final (11,601 um2, SLVT 0.4%) | met | ifd2-2 |
 | Fence density | 70% | 50.0% at floorplan, 53.8% at placement, 59.4% at global route, 59.5% after the ECO's passes | met so far | ifd2-2 |
 | Scan chains | 8, within 10% | 1,398 or 1,399 flops, 0.1% spread | met | ifd2-2 placement |
-| Setup at SS | 0 ps | -8.3 ps after detailed route, -1.6 ps after ECO pass 1's route, on sign-off's parasitics; +4.3 ps after ECO pass 2's repair (its estimate) | open | ifd2-2 |
-| Hold at FF | 0 ps, +6 ps for flat timing | -0.9 ps after detailed route, +4.8 ps after ECO pass 1's route, on sign-off's parasitics; +11.1 ps after ECO pass 2's repair (its estimate); shift +8.1 ps | open | ifd2-2 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +2.4 ps (func); +137.8 ps at TT, +208.5 ps at FF | met | ifd2-2 sign-off |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +31.0 ps at SS, +20.2 ps at TT, +10.7 ps at FF (func); shift +9.5 ps at FF | met | ifd2-2 sign-off |
 | Port registers against the mean arrival | 44.4 ps | 33.3 ps at SS, 23.8 ps at TT, 22.9 ps at FF on the final database | met | ifd2-2, `make clock-report` |
 | Clock pin slew at TT | 60 ps | 54.8 ps, 0 of 11,189 pins over | met | ifd2-2, `make clock-report` |
 | Views and read-back | every group within its budget | LEF, netlist, SDC of both modes, GDS, SPEF and Liberty at SS and FF; READBACK PASS at SS and FF | met | ifd2-2, `make views readback` |
 | Scan chains after routing | 8 shift | 8 of 8 chains, also with `clk` 3 ns behind `pclk` | met | ifd2-2, `make scan-shift` |
-| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after each ECO pass's route | met so far | ifd2-2 |
-| Static IR drop per rail | 3% | 2.65% (18.5 mV) on VDD, 1.68% on VSS at 54.2 mW, on the detailed route | met so far | ifd2-2, `signoff run --only power,ir` |
-| DRC, LVS, sign-off timing | | `signoff run` running | open | ifd2-2 |
+| Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after each ECO pass's route; sign-off routing 5 of 5 | met | ifd2-2 |
+| Static IR drop per rail | 3% | 2.65% (18.6 mV) on VDD at 54.17 mW on the `workload` run | met | ifd2-2 sign-off |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | ifd2-2 sign-off |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `rtl:random` alone (7 differences in cycle 0 while all 164 outputs are proved equal; a `tool:` row in `signoff/pending`) | open | ifd2-2 sign-off, commit f679960 |
 
 ## RTL freeze
 
