@@ -279,9 +279,14 @@ folder outside the checkout if you want the results to survive it.
   ifd2-2, is described in [runs/ifd2_second.rst](runs/ifd2_second.rst).
 - **`ifd2` grid.** The placement estimate reads the two-lane grid's
   effective resistance as the one-lane grid's (0.343 ohm against 0.349
-  ohm), but at its higher power the drop on VDD is 8.63% against 7.41% at
-  the tool's default activity (runs ifd2-2 and one-2). Sign-off's IR at
-  the workload power is judged in ifd2-2.
+  ohm), and sign-off's IR on run ifd2-2 reads 2.65% on VDD at 54.17 mW
+  against the 3% limit, with 0.35 points to spare.
+- **`ifd2` random RTL comparison.** Sign-off's `rtl` check on run ifd2-2
+  read the RTL in its optimised form and reported 7 differences in cycle 0
+  on `evt_tdata`, while proving all 164 outputs equal. It stands in
+  `signoff/pending` as a `tool:` row, with the testbench on the
+  synthesized netlist (sign-off's gatesim) standing in. Why the check
+  chose the optimised reading was not found.
 - **CI time.** Both levels side by side take about 42 minutes against the
   20-minute aim, most of it in the two-lane synthesis and placement.
 - **Release 1.1.** The release build of both blocks from clean clones
