@@ -182,18 +182,11 @@ layout check and `signoff run --early`. Every line is tagged with its
 level, and the target fails if either chain fails (`CI_VARIANT_ifd` and
 `CI_VARIANT_ifd2` name the build folders).
 
-One level alone took 2,204 s in CI. A run of `.ci/run` on a clean clone
-of both levels side by side took 2,832 s while two fourteen-thread layout
-runs shared the machine, with the parts below. Each level's bench now runs
-beside its synthesis and placement (two jobs per level), and `.ci/run` on
-a clean clone of commit 4af72cb with an empty HOME then took 2,532 s
-(`ifd` 2,137 s, `ifd2` 2,526 s) beside one fourteen-thread layout run.
-With the mutant proofs moved into the one-lane chain, `.ci/run` on a
-clean clone of commit 1a149f8 with an empty HOME passed in 2,011 s (`ifd`
-1,638 s, `ifd2` 2,009 s), again beside one fourteen-thread layout run.
-Synthesis and placement of `ifd2` at four threads take most of that, so
-CI stays above its 20-minute aim while it builds both levels through
-placement.
+`.ci/run` on a clean clone of commit bf1e06d with an empty HOME passed in
+1,084 s (`ifd` 902 s, `ifd2` 1,082 s), beside one fourteen-thread layout
+run, inside the 20-minute aim. The table gives the parts from an earlier
+run of 2,832 s, while two fourteen-thread layout runs shared the machine;
+the two-lane synthesis and placement take most of a level's time.
 
 | Part | `ifd` | `ifd2` |
 | --- | --- | --- |
@@ -287,8 +280,8 @@ folder outside the checkout if you want the results to survive it.
   `signoff/pending` as a `tool:` row, with the testbench on the
   synthesized netlist (sign-off's gatesim) standing in. Why the check
   chose the optimised reading was not found.
-- **CI time.** Both levels side by side take about 42 minutes against the
-  20-minute aim, most of it in the two-lane synthesis and placement.
+- **CI time.** The last clean-clone run took 1,084 s beside one layout
+  run; with two layout runs beside it, CI has taken up to 2,832 s.
 - **Release 1.1.** The release build of both blocks from clean clones
   with `--release` has not been run, and `views/` holds no `ifd2` views.
 
