@@ -15,6 +15,20 @@ proc clock_root {net} {
   }
 }
 
+# Clock a register from a leaf buffer of its own beside it, driven from a net
+proc own_leaf {inst driver_net} {
+  global block leaf_master eco_buffers
+  set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
+  set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 proc micron_distance {inst_a inst_b} {
   lassign [$inst_a getLocation] xa ya
   lassign [$inst_b getLocation] xb yb
@@ -130,30 +144,14 @@ foreach inst $port_registers {
     set predicted [expr {$offset - $skipped + 45.0}]
     if {abs($predicted) < 0.85 * $limit} {
       set trunk_net [[$leaf_buffer findITerm A] getNet]
-      set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
-      set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $trunk_net
-      [$buffer findITerm Y] connect $net
-      [$inst findITerm CLK] disconnect
-      [$inst findITerm CLK] connect $net
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
+      own_leaf $inst $trunk_net
       step_report [format "Port register %s %+.1f ps from the mean, no leaf near (nearest %s), given its own %s on %s, about %+.1f ps" \
         [$inst getName] $offset $nearest [$leaf_master getName] [$trunk_net getName] $predicted]
       continue
     }
   }
   if {$best eq {} && $slew >= $clock_slew_limit && $offset + 45.0 < $limit} {
-    set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_[incr eco_buffers]]
-    set net [odb::dbNet_create $block eco_clknet_$eco_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    own_leaf $inst $old_net
     step_report [format "Port register %s %+.1f ps from the mean, clock slew %.1f ps, no leaf near (nearest %s), given its own %s" \
       [$inst getName] $offset $slew $nearest [$leaf_master getName]]
     continue
