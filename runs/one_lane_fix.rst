@@ -71,3 +71,27 @@ the committed flow builds and to let the two-lane run route its second
 pass, and the run is to go on from the first pass's functional session
 once that route has ended.
 
+
+First ECO pass with the rule
+----------------------------
+
+The run went on at 08:02 with ``make signoff DESIGN=ifd THREADS=14
+SIGNOFF_FLAGS=--record`` in the same clone, moved forward to 75e98fe,
+after the two-lane run's last route. The first pass's functional session
+read the same figures as before and gave ``evt_tvalid`` its own BUFx8 on
+``clknet_3_5_0_clk_regs`` (predicted +31.7 ps). It changed 14 cells and 32
+nets, to +4.4 ps of setup and +11.1 ps of hold on its own estimate, and
+the shift session read +9.5 ps and kept its routes. The pass's route from
+the guides started at about 08:13 and ran beside the two-lane sign-off and
+a clean-clone CI run.
+
+Not reached
+-----------
+
+The session ended during the first pass's route or the second pass. The
+second pass, the final stage, the views, the project's checks and the
+sign-off with ``--record`` and then ``--release`` have not run, so the
+new RTL and constraints of the one-lane block are not signed off, and
+whether the new buffer brings ``evt_tvalid`` inside the window on the
+routed block has not been seen. The build folder is
+``/var/cache/ifd-build/one-2``, outside the checkout.
