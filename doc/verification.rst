@@ -259,7 +259,14 @@ Integrations). The ``framing_gap`` test puts such an error at every distance
 from 1 to 41 cycles behind the bin 511 that ends a clean integration (see
 Test cases). Every record is compared with the model, and the RTL's own
 assertions must hold too, because an integrator's simulation with
-assertions on stops at the first one that fires.
+assertions on stops at the first one that fires. The clean end records
+leave out the integrations-ended and framing-error counts, which change
+within their window, so the test reads INTEGRATIONS and FRAMING_ERRORS
+after every distance, once both records are queued. With these reads it
+passes on both levels (``signoff run --only lock,design,bench`` on each,
+at the commit that added the reads), and a copy of its stimulus
+whose third FRAMING_ERRORS reading expects 4 in place of 3 fails at that
+read.
 
 The sign-off bench builds the testbench with Verilator 5.046, which keeps
 immediate assertions on without ``--assert``. A failed assertion prints

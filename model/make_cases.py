@@ -808,6 +808,11 @@ def build_framing_gap(case):
                 case.part(following, error_bin)
             case.beat(1, case.frames[following][error_bin])
             case.idle(FRAMING_SETTLE)
+            # The end records leave out the counts that change within their
+            # window, so read them once both records have been queued.
+            case.read(ADDR_INTEGRATIONS)
+            case.read(ADDR_FRAMING_ERRORS)
+            case.wait()
     case.done(0x1000)
 
 
@@ -1016,7 +1021,7 @@ def build_resets(case):
     case.idle(50)
     case.apb_reset(10, held=True)
     case.write(ADDR_CONTROL, TABLE_COMMIT)
-    case.apb_reset(1, held=True)
+    case.apb_reset(2, held=True)
     case.read(ADDR_GENERATION)
     case.read(ADDR_STATUS)
     case.read(ADDR_GENERATION)
