@@ -287,3 +287,19 @@ the one-lane block (13 differences on ``evt_tdata[5]`` to ``[9]`` in cycle
 ``tool:`` row. The testbench on the synthesized netlist (sign-off's
 gatesim, all 12 runs from four start states) passes. Why the check reads
 the RTL optimised in this run was not found.
+
+Run ifd2-rtlr: the ``rtl`` check again
+--------------------------------------
+
+``signoff run signoff/ifd2.toml --only rtl -j 2`` ran alone on run
+ifd2-2's build at commit f679960 with signoff 1.6d, in 377 s. It failed
+``random`` as before: 7 differences in cycle 0 (``evt_tdata[10]`` to
+``[14]`` and two that it does not name) in 64 runs of 20,000 cycles, with
+all 164 outputs, 11,120 of 11,296 next states, 10,953 clocks and resets
+and 1,214 macro inputs proved equal. Its ``points.txt`` lists 176 of 34,580
+compare points as undecided. Among them are ``u_output.events[0][10]`` to
+``[14]``, the output registers behind the differing bits, and
+``u_classifier.features``, ``event_record`` and the match registers that
+feed them. The check then rests those registers on random runs, and the
+differences come only from their start states. The row in
+``signoff/pending`` stays.
