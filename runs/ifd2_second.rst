@@ -300,6 +300,7 @@ and 1,214 macro inputs proved equal. Its ``points.txt`` lists 176 of 34,580
 compare points as undecided. Among them are ``u_output.events[0][10]`` to
 ``[14]``, the output registers behind the differing bits, and
 ``u_classifier.features``, ``event_record`` and the match registers that
-feed them. The check then rests those registers on random runs, and the
-differences come only from their start states. The row in
+feed them. The check rests those registers on random runs, and since the
+differences fall only in cycle 0 they are read as start-state differences;
+this reading was not proved. The row in
 ``signoff/pending`` stays.
