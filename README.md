@@ -337,6 +337,13 @@ folder outside the checkout if you want the results to survive it.
   minutes at fourteen threads and no stop. Slack after such a route was
   read on sign-off's parasitics in main-10's second pass (+5.7 ps setup,
   +8.3 ps hold before its repair).
+  Two of the ECO's rules rest on estimates. A pass keeps its routes when
+  they meet every bar, and it judges the clock pins' 60 ps bar at TT by a
+  66.7 ps reading at SS, since the pass loads only the slow corner. A late
+  port register with no leaf near gets a buffer of its own, and whether
+  that brings it inside the window is predicted with a stage cost of
+  45 ps taken from run main-3. The final clock report at SS, TT and FF
+  judges both afterwards.
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
