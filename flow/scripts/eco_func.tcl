@@ -72,7 +72,13 @@ foreach pin [all_registers -clock_pins] {
 }
 set limit [expr {0.05 * 888.889}]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Number this pass's own buffers after those of an earlier pass
 set eco_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_clkbuf_([0-9]+)$} [$inst getName] -> number] && $number > $eco_buffers} {
+    set eco_buffers $number
+  }
+}
 set port_registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
@@ -132,11 +138,45 @@ foreach inst $port_registers {
       set best [list $net $distance $arrival]
     }
   }
+  # Start a late register's own buffer one trunk level higher
+  # A buffer of its own that an earlier pass placed beside the register
+  # still hangs on the trunk net's long wire to it, and that wire slows the
+  # trunk's edge into the buffer. In run one-2, evt_tvalid's own buffer sat
+  # 125 um from its trunk driver, whose edge reached it in 34.7 ps at a slew
+  # of 108.6 ps, and the register stayed 44.9 ps late. The buffer therefore
+  # moves beside the driver of the net above that trunk net and takes its
+  # edge from there, so that the long wire hangs on the buffer's output and
+  # the trunk level's own stage drops out. The prediction counts the same
+  # 45 ps for the buffer with its wire.
+  set leaf_driver [driver_of $old_net]
+  if {$best eq {} && $offset >= 0.85 * $limit && $leaf_driver ne "NULL"
+      && [regexp {^eco_clkbuf_[0-9]+$} [[$leaf_driver getInst] getName]]} {
+    set leaf_buffer [$leaf_driver getInst]
+    set trunk_net [[$leaf_buffer findITerm A] getNet]
+    set trunk_driver [driver_of $trunk_net]
+    if {$trunk_driver ne "NULL" && [is_buffer [$trunk_driver getInst]]} {
+      set upper_net [[[$trunk_driver getInst] findITerm A] getNet]
+      set upper_driver [driver_of $upper_net]
+      if {$upper_driver ne "NULL"} {
+        set upper_inst [$upper_driver getInst]
+        set upper_arrival [get_property [get_pins [$upper_inst getName]/[[$upper_driver getMTerm] getName]] arrival_max_rise]
+        set predicted [expr {$upper_arrival + 45.0 - $mean}]
+        if {abs($predicted) < 0.85 * $limit} {
+          [$leaf_buffer findITerm A] disconnect
+          [$leaf_buffer findITerm A] connect $upper_net
+          $leaf_buffer setLocation {*}[$upper_inst getLocation]
+          $leaf_buffer setPlacementStatus PLACED
+          step_report [format "Port register %s %+.1f ps from the mean on its own %s, which now takes %s beside %s, about %+.1f ps" \
+            [$inst getName] $offset [$leaf_buffer getName] [$upper_net getName] [$upper_inst getName] $predicted]
+          continue
+        }
+      }
+    }
+  }
   # Give a late register with no leaf near a buffer of its own on the trunk
   # The long wire of its leaf makes it late. A buffer beside it, driven from
   # the net that feeds its leaf buffer, skips that wire for one buffer stage
   # of its own, which cost about 45 ps on main-3.
-  set leaf_driver [driver_of $old_net]
   if {$best eq {} && $offset >= 0.85 * $limit && $leaf_driver ne "NULL" && [is_buffer [$leaf_driver getInst]]} {
     set leaf_buffer [$leaf_driver getInst]
     set skipped [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
