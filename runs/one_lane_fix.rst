@@ -85,13 +85,51 @@ the shift session read +9.5 ps and kept its routes. The pass's route from
 the guides started at about 08:13 and ran beside the two-lane sign-off and
 a clean-clone CI run.
 
-Not reached
------------
+The route was killed at 08:51 in its third optimization iteration (exit
+137, at 26.7 GB), while the two-lane sign-off and a clean-clone CI run
+shared the machine, so the first pass did not end in that session.
 
-The session ended during the first pass's route or the second pass. The
-second pass, the final stage, the views, the project's checks and the
-sign-off with ``--record`` and then ``--release`` have not run, so the
-new RTL and constraints of the one-lane block are not signed off, and
-whether the new buffer brings ``evt_tvalid`` inside the window on the
-routed block has not been seen. The build folder is
-``/var/cache/ifd-build/one-2``, outside the checkout.
+First ECO pass again, and the second pass's miss
+------------------------------------------------
+
+The build survived the stop. The clone was moved to f4abde7, whose
+``eco_func.tcl`` differs from 75e98fe's only by the shared own-buffer
+procedure, and ``make signoff DESIGN=ifd THREADS=14 SIGNOFF_FLAGS=--record``
+went on at 10:31 with nothing else running. Make ran the first pass again
+from its functional session, with the same step report as at 08:02 (14
+cells and 32 nets), and its route from the guides took 2,511 s with no
+violation.
+
+On sign-off's parasitics of those routes the second pass read 0.0 ps of
+setup and -0.4 ps of hold, and ``evt_tvalid`` still lay +44.9 ps from the
+mean of 340.5 ps, against +31.7 ps predicted:
+
+.. code-block:: text
+
+   Port register u_output/evt_tvalid$_SDFFE_PP0P_ +44.9 ps from the mean, clock slew 17.6 ps,
+   no leaf found (nearest 57.186 1 58.23409977671906 clknet_leaf_31_clk_regs)
+
+Its clock path on those parasitics (``report_checks -format
+full_clock_expanded`` at SS) explains the miss. The new buffer
+``eco_clkbuf_1`` stands beside the register at (253.6, 4.6) um, and its
+input hangs on ``clknet_3_5_0_clk_regs``, whose driver stands at (128.6,
+11.9) um, 125 um away. The trunk's edge leaves its driver at 332.8 ps and
+reaches the buffer in 34.7 ps at a slew of 108.6 ps, after which the
+buffer takes 44.5 ps, so the register's clock arrives at 412.1 ps. The
+prediction had left out the wire on the buffer's input. No trunk driver of
+``clk_regs`` stands east of x = 141 um, and the nearest leaf is 58 um away.
+
+The second pass's route from the guides was stopped at 11:56, since its
+database would have failed the window. Commit 94388e8 moves a late
+register's own buffer from an earlier pass beside the driver of the net
+one trunk level up and drives it from that net, so that the long wire
+hangs on the buffer's output and the level-3 stage drops out. On a scratch
+copy, the second pass's functional session moved ``eco_clkbuf_1`` beside
+``clkbuf_1_1_0_clk_regs`` at (134.9, 38.1) um, whose output switches at
+298.2 ps, predicted at +2.7 ps, and changed 17 cells and 35 nets. The
+first pass's functional session with the same script on the detailed
+route gave the same step report line for line and a placed database whose
+DEF equals the run's, so the clone was moved to 94388e8 and the first
+pass's database and the second pass's parasitics had their dates set
+forward by hand, and ``make signoff`` went on from the second pass at
+12:22.
