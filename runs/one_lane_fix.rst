@@ -119,7 +119,7 @@ buffer takes 44.5 ps, so the register's clock arrives at 412.1 ps. The
 prediction had left out the wire on the buffer's input. No trunk driver of
 ``clk_regs`` stands east of x = 141 um, and the nearest leaf is 58 um away.
 
-The second pass's route from the guides was stopped at 11:56, since its
+The second pass's route from the guides was stopped at 11:34, since its
 database would have failed the window. Commit 94388e8 moves a late
 register's own buffer from an earlier pass beside the driver of the net
 one trunk level up and drives it from that net, so that the long wire
@@ -132,4 +132,4 @@ route gave the same step report line for line and a placed database whose
 DEF equals the run's, so the clone was moved to 94388e8 and the first
 pass's database and the second pass's parasitics had their dates set
 forward by hand, and ``make signoff`` went on from the second pass at
-12:22.
+11:38.
