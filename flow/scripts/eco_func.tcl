@@ -138,38 +138,36 @@ foreach inst $port_registers {
       set best [list $net $distance $arrival]
     }
   }
-  # Start a late register's own buffer one trunk level higher
+  # Move a late register's own buffer halfway to its trunk driver
   # A buffer of its own that an earlier pass placed beside the register
-  # still hangs on the trunk net's long wire to it, and that wire slows the
-  # trunk's edge into the buffer. In run one-2, evt_tvalid's own buffer sat
-  # 125 um from its trunk driver, whose edge reached it in 34.7 ps at a slew
-  # of 108.6 ps, and the register stayed 44.9 ps late. The buffer therefore
-  # moves beside the driver of the net above that trunk net and takes its
-  # edge from there, so that the long wire hangs on the buffer's output and
-  # the trunk level's own stage drops out. The prediction counts the same
-  # 45 ps for the buffer with its wire.
+  # hangs on the trunk net's long wire to it, whose delay grows with the
+  # square of its length and whose slow edge then slows the buffer too. In
+  # run one-2, evt_tvalid's own buffer sat 125 um from its trunk driver,
+  # whose edge reached it in 34.7 ps at a slew of 108.6 ps, and the register
+  # stayed 44.9 ps late. Halfway, each of the two wires takes about a
+  # quarter of that delay, so the prediction takes half of it off. Driving
+  # the buffer from the net one level up instead (run one-2's second pass,
+  # commit 94388e8) put the whole wire on the buffer's output: the register
+  # came to +33 ps, but its clock pin switched in 118 ps.
   set leaf_driver [driver_of $old_net]
   if {$best eq {} && $offset >= 0.85 * $limit && $leaf_driver ne "NULL"
       && [regexp {^eco_clkbuf_[0-9]+$} [[$leaf_driver getInst] getName]]} {
     set leaf_buffer [$leaf_driver getInst]
     set trunk_net [[$leaf_buffer findITerm A] getNet]
     set trunk_driver [driver_of $trunk_net]
-    if {$trunk_driver ne "NULL" && [is_buffer [$trunk_driver getInst]]} {
-      set upper_net [[[$trunk_driver getInst] findITerm A] getNet]
-      set upper_driver [driver_of $upper_net]
-      if {$upper_driver ne "NULL"} {
-        set upper_inst [$upper_driver getInst]
-        set upper_arrival [get_property [get_pins [$upper_inst getName]/[[$upper_driver getMTerm] getName]] arrival_max_rise]
-        set predicted [expr {$upper_arrival + 45.0 - $mean}]
-        if {abs($predicted) < 0.85 * $limit} {
-          [$leaf_buffer findITerm A] disconnect
-          [$leaf_buffer findITerm A] connect $upper_net
-          $leaf_buffer setLocation {*}[$upper_inst getLocation]
-          $leaf_buffer setPlacementStatus PLACED
-          step_report [format "Port register %s %+.1f ps from the mean on its own %s, which now takes %s beside %s, about %+.1f ps" \
-            [$inst getName] $offset [$leaf_buffer getName] [$upper_net getName] [$upper_inst getName] $predicted]
-          continue
-        }
+    if {$trunk_driver ne "NULL"} {
+      set trunk_inst [$trunk_driver getInst]
+      set wire [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]
+                      - [get_property [get_pins [$trunk_inst getName]/[[$trunk_driver getMTerm] getName]] arrival_max_rise]}]
+      set predicted [expr {$offset - 0.5 * $wire}]
+      if {abs($predicted) < 0.85 * $limit} {
+        lassign [$trunk_inst getLocation] xt yt
+        lassign [$inst getLocation] xr yr
+        $leaf_buffer setLocation [expr {($xt + $xr) / 2}] [expr {($yt + $yr) / 2}]
+        $leaf_buffer setPlacementStatus PLACED
+        step_report [format "Port register %s %+.1f ps from the mean on its own %s, %.1f ps of trunk wire before it, moved halfway to %s, about %+.1f ps" \
+          [$inst getName] $offset [$leaf_buffer getName] $wire [$trunk_inst getName] $predicted]
+        continue
       }
     }
   }
