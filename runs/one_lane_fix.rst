@@ -133,3 +133,37 @@ DEF equals the run's, so the clone was moved to 94388e8 and the first
 pass's database and the second pass's parasitics had their dates set
 forward by hand, and ``make signoff`` went on from the second pass at
 11:38.
+
+Second pass with the buffer on the net one level up
+---------------------------------------------------
+
+With commit 94388e8 the second pass moved ``eco_clkbuf_1`` beside
+``clkbuf_1_1_0_clk_regs`` (17 cells and 35 nets). Its shift session read
+-11.6 ps of hold at ``u_output/skid_valid`` and inserted 65 hold buffers,
+four of them in series on the ``evt_tready`` input ahead of its fan-out.
+The route from the guides took 2,502 s with no violation, and the final
+stage, the GDS and the views followed. On sign-off's parasitics of the
+final database at SS:
+
+- ``evt_tvalid``'s clock arrived at 373.6 ps, +33 ps from the mean of
+  341.0 ps, but its pin switched in 118.2 ps, since the buffer now drove
+  the whole 150 um wire (``make clock-report``).
+- ``u_output/skid_valid`` lay +44.9 ps from the mean, 0.5 ps outside the
+  window, and the clock report failed on it.
+- The four hold buffers on ``evt_tready`` cost the paths from that input
+  to the ``evt_tdata`` registers about 100 ps, and the block itself read
+  -94.6 ps of setup on them (``make readback`` at SS, group ``event_in``).
+
+The shift session reads the nets that the functional session changed
+without parasitics, and its hold repair does not see functional setup, so
+a change of a port register's clock can cost functional setup there. The
+run was stopped at 12:40 in the scan shift simulation, before its sign-off.
+
+Commit af73ae7 leaves the own buffer on its trunk net and moves it halfway
+to the trunk driver, so that each wire takes about a quarter of the trunk
+wire's 34.7 ps and the edge at the register stays sharp. The second pass
+went on at 12:41 with the first pass's database and the second pass's
+parasitics dated forward as before. Its functional session moved
+``eco_clkbuf_1`` halfway to ``clkbuf_3_5_0_clk_regs``, predicted +27.6 ps,
+and changed 18 cells and 36 nets, to +4.2 ps of setup and +11.1 ps of hold
+on its estimate. Its shift session read +14.6 ps and repaired nothing.
