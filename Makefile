@@ -137,7 +137,8 @@ $(BUILD)/$(2)_parasitics/parasitics/SS.spef: $(BUILD)/$(1).odb
 	test -s $$@ && test -s $(BUILD)/$(2)_parasitics/parasitics/FF.spef
 
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb $(BUILD)/$(2)_parasitics/parasitics/SS.spef flow/scripts/eco.tcl \
-                   flow/scripts/eco_func.tcl flow/scripts/eco_route.tcl flow/scripts/stage_common.tcl
+                   flow/scripts/eco_func.tcl flow/scripts/eco_route.tcl flow/scripts/stage_common.tcl \
+                   flow/scripts/port_paths.tcl
 	for mode in func shift; do \
 	  IFD_BUILD=$(BUILD) IFD_ECO_IN=$(1) IFD_ECO=$(2) IFD_ECO_MODE=$$$$mode \
 	    IFD_PARASITICS=$(BUILD)/$(2)_parasitics/parasitics \

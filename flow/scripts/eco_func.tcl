@@ -85,6 +85,15 @@ foreach bterm [$block getBTerms] {
     lappend port_registers {*}[port_registers $bterm]
   }
 }
+# Judge every clk register on a port path, through any logic, as the clock
+# report and sign-off's clocks check do. In run one-2 the register of
+# skid_valid, which evt_tready reaches through a gate, ended 46.6 ps from
+# the mean (clock report on the final database), while the ECO, judging only
+# the registers that ports reach through buffers, had not looked at it.
+source flow/scripts/port_paths.tcl
+foreach name [dict keys [port_path_registers clk {rst_n presetn}]] {
+  lappend port_registers [$block findInst $name]
+}
 set port_registers [lsort -unique $port_registers]
 set worst 0.0
 foreach inst $port_registers {
