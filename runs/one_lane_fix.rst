@@ -167,3 +167,34 @@ parasitics dated forward as before. Its functional session moved
 ``eco_clkbuf_1`` halfway to ``clkbuf_3_5_0_clk_regs``, predicted +27.6 ps,
 and changed 18 cells and 36 nets, to +4.2 ps of setup and +11.1 ps of hold
 on its estimate. Its shift session read +14.6 ps and repaired nothing.
+
+Second pass with the buffer halfway
+-----------------------------------
+
+The route from the guides took 2,939 s with no violation. On sign-off's
+parasitics of the final database at SS (``make clock-report``, ``make
+readback``), ``evt_tvalid``'s clock arrived at 410.0 ps with a 44.8 ps
+edge, inside the window but only about 2 ps earlier than before. Its own
+buffer's input now arrives 21.1 ps after the trunk driver's output, not a
+quarter of the 34.7 ps, since the trunk's wire east is shared with the
+other leaves of ``clknet_3_5_0_clk_regs``, and the buffer still takes
+44.5 ps at a 70.8 ps input slew. The views read back at SS and FF with
+every group within its budget (``event_in`` +12.0 ps of setup on the block
+itself at SS). The clock report failed on one register:
+
+.. code-block:: text
+
+   FAIL  clk    slow     246 port registers, worst   +46.6 ps from the mean (limit 44.4), 1 over,
+         at u_output/skid_valid$_SDFF_PP0_ (evt_tready)
+
+``evt_tready`` reaches ``u_output/skid_valid`` through a gate. The clock
+report and sign-off's ``clocks`` check judge every register on a port path
+through any logic, but the ECO judged only the registers that ports reach
+through buffers, so it never looked at this one. ``skid_valid`` stands at
+(155.3, 11.3) um on ``clknet_leaf_31_clk_regs``, whose buffer stands 49 um
+east at (204.6, 12.4) um. On scratch copies with the ECO judging the same
+set as the clock report (commit b55ea43, 329 registers in place of 319),
+the first pass finds it at +45.7 ps on the detailed route and moves it to
+``clknet_leaf_34_clk_regs`` (14.7 um away, sinks +19.6 ps from the mean),
+so the first pass changes too. The run was stopped at 13:56 in its wrap
+test, and ``make signoff`` went on at 13:57 from the first ECO pass.
