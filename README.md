@@ -262,14 +262,20 @@ folder outside the checkout if you want the results to survive it.
 ## Open items
 
 - **Sign-off of the current commit.** The one-lane block with the RTL and
-  SDC of commit f94de8f and later (run one-2, see
-  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)) has been routed with no
-  violation. Its clock tree left the `evt_tvalid` port register 47.5 ps
-  from the mean arrival, beyond the 44.4 ps window, which the ECO now
-  mends with a buffer of its own (commit 6c4ad15). Its ECO passes, views
-  and sign-off at the release bars have not run, so release 1.0's hand-off
-  stays that of commit f7d2cc0. The two-lane block's full pass, run
-  ifd2-2, is described in [runs/ifd2_second.rst](runs/ifd2_second.rst).
+  SDC of commit f94de8f and later, run one-2 (see
+  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)), has been routed and
+  repaired three times through its ECO without a passing clock report.
+  Its tree leaves two port registers at the edge of the 44.4 ps window:
+  `evt_tvalid`, 125 um from its trunk driver, and `skid_valid`, 49 um from
+  its leaf buffer. The ECO's own-buffer rules for the first were
+  predicted +31.7 ps and +27.6 ps and came to about +45 ps and +43 ps,
+  because the wire ahead of the buffer is shared with other leaves of its
+  trunk net. Driving the buffer from the trunk level above (commit
+  94388e8) brought it to +33 ps with a 118 ps clock edge. The second
+  register was never judged by the ECO until commit b55ea43 gave it the
+  clock report's register set. Release 1.0's hand-off stays that of commit
+  f7d2cc0 until a full pass of the current commit is signed off at the
+  release bars.
 - **`ifd2` grid.** The placement estimate reads the two-lane grid's
   effective resistance as the one-lane grid's (0.343 ohm against 0.349
   ohm), and sign-off's IR on run ifd2-2 reads 2.65% on VDD at 54.17 mW
@@ -279,7 +285,11 @@ folder outside the checkout if you want the results to survive it.
   on `evt_tdata`, while proving all 164 outputs equal. It stands in
   `signoff/pending` as a `tool:` row, with the testbench on the
   synthesized netlist (sign-off's gatesim) standing in. Why the check
-  chose the optimised reading was not found.
+  chose the optimised reading was not found. Run again alone on the same
+  build (run ifd2-rtlr, see [runs/ifd2_second.rst](runs/ifd2_second.rst)),
+  it gave the same 7 differences, with 176 of 34,580 compare points
+  undecided, among them the output registers behind `evt_tdata[10]` to
+  `[14]`.
 - **CI time.** The last clean-clone run took 1,084 s beside one layout
   run; with two layout runs beside it, CI has taken up to 2,832 s.
 - **Release 1.1.** The release build of both blocks from clean clones
@@ -343,7 +353,12 @@ folder outside the checkout if you want the results to survive it.
   port register with no leaf near gets a buffer of its own, and whether
   that brings it inside the window is predicted with a stage cost of
   45 ps taken from run main-3. The final clock report at SS, TT and FF
-  judges both afterwards.
+  judges both afterwards. The shift session reads the nets that the
+  functional session changed without parasitics, and its hold repair does
+  not see functional setup: in run one-2 a changed port register's clock
+  drew four hold buffers onto the `evt_tready` input, which cost the
+  `event_in` paths about 100 ps of functional setup (see
+  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)).
 - **Flow parasitics.** OpenRCX in the flow's own sessions differs from
   sign-off's extraction by up to 80 ps (no cut resistance), so the flow's
   late stages read sign-off's SPEF.
