@@ -94,7 +94,12 @@ source flow/scripts/port_paths.tcl
 foreach name [dict keys [port_path_registers clk {rst_n presetn}]] {
   lappend port_registers [$block findInst $name]
 }
-set port_registers [lsort -unique $port_registers]
+# In the order of their names, which is the same in every session
+set by_name [dict create]
+foreach inst $port_registers {
+  dict set by_name [$inst getName] $inst
+}
+set port_registers [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set worst 0.0
 foreach inst $port_registers {
   if {[dict exists $register_arrivals $inst]} {
@@ -313,6 +318,11 @@ report_slack design
 # Buffering here builds its trees from the global routes, which on a
 # routed block reach only part of a net's pins (RSZ-0074 on a 13-load
 # fanout net of main-6).
-repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_pin_swap -skip_buffering \
+# The last pass (5_4_eco in the Makefile) repairs to 8 ps, since no pass
+# follows to catch what its route moves: in run one-2 an endpoint repaired
+# to +4.2 ps by the second pass read -1.2 ps at sign-off. The first pass
+# keeps 4 ps.
+set setup_margin [expr {$stage eq "5_4_eco" ? 8 : 4}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 report_slack setup
