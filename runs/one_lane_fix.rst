@@ -198,3 +198,23 @@ the first pass finds it at +45.7 ps on the detailed route and moves it to
 ``clknet_leaf_34_clk_regs`` (14.7 um away, sinks +19.6 ps from the mean),
 so the first pass changes too. The run was stopped at 13:56 in its wrap
 test, and ``make signoff`` went on at 13:57 from the first ECO pass.
+
+Sign-off's timing on the third final database
+---------------------------------------------
+
+``signoff run signoff/ifd.toml --only corners,parasitics,slack,clocks,electrical``
+ran at the lowest priority on that final database (commit b55ea43's
+checkout, 14:01 to 14:19) beside the next first pass. Corners,
+parasitics and electrical passed. ``clocks`` failed on ``skid_valid``
+alone (46.6 ps against 44.4 ps, at 386.3 ps for a mean of 339.7 ps at SS),
+as the clock report had. ``slack`` failed on one endpoint: setup at SS
+-1.2 ps from ``u_output/dump_ready`` to ``u_dump/buffer_data[1][18]``,
+which the second pass had repaired to +4.2 ps on its own estimate. Hold
+read +11.0 ps at worst.
+
+Commit c43749d therefore repairs setup in the last pass to 8 ps, and takes
+the port registers in the order of their names; their order had followed
+the database handles, which changed between sessions. With it, the first
+pass's functional session on a scratch copy of the detailed route gives a
+placed database whose DEF equals the running first pass's (commit
+b55ea43), and the clone was moved to c43749d before its second pass.
