@@ -218,3 +218,19 @@ the database handles, which changed between sessions. With it, the first
 pass's functional session on a scratch copy of the detailed route gives a
 placed database whose DEF equals the running first pass's (commit
 b55ea43), and the clone was moved to c43749d before its second pass.
+
+Fourth pass through the ECO
+---------------------------
+
+``make signoff`` went on at 13:57 from the first ECO pass with commit
+b55ea43 and moved to c43749d before the second. The first pass judged 329
+port registers, moved ``skid_valid`` to ``clknet_leaf_34_clk_regs`` (from
++45.7 ps, sinks +19.6 ps), gave ``evt_tvalid`` its own buffer beside it
+(from +47.5 ps), changed 14 cells and 33 nets, kept its shift routes, and
+its route from the guides took 2,676 s with no violation. On sign-off's
+parasitics of those routes the second pass read +1.5 ps of setup, +5.6 ps
+of hold and ``evt_tvalid`` at +46.3 ps, the only port register outside
+37.7 ps (85% of the window). It moved that register's own buffer halfway
+to ``clkbuf_3_5_0_clk_regs`` (predicted +28.7 ps; the same move came to
+about +43 ps in the third pass) and repaired setup to +8.3 ps and hold to
++11.1 ps on its own estimate, with 18 cells and 36 nets changed.
