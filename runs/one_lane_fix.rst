@@ -234,3 +234,18 @@ of hold and ``evt_tvalid`` at +46.3 ps, the only port register outside
 to ``clkbuf_3_5_0_clk_regs`` (predicted +28.7 ps; the same move came to
 about +43 ps in the third pass) and repaired setup to +8.3 ps and hold to
 +11.1 ps on its own estimate, with 18 cells and 36 nets changed.
+
+The second pass's route took 2,823 s with no violation. The final stage
+gave 78,245 cells (10,471 um2, SLVT 327 or 0.4%). The views read back at
+SS and FF with every group within its budget (on the block itself at SS,
+``event_in`` +38.1 ps of setup and +65.6 ps of hold). The clock report on
+the final database passed at every corner:
+
+.. code-block:: text
+
+   PASS  clk    slow     246 port registers, worst   +40.5 ps from the mean (limit 44.4), 0 over, at u_output/evt_tvalid$_SDFFE_PP0P_ (evt_tvalid)
+   PASS  clk    typical  246 port registers, worst   +34.6 ps from the mean (limit 44.4), 0 over, at u_output/evt_tvalid$_SDFFE_PP0P_ (evt_tvalid)
+   PASS  clk    fast     246 port registers, worst   +31.5 ps from the mean (limit 44.4), 0 over, at u_output/evt_tvalid$_SDFFE_PP0P_ (evt_tvalid)
+   PASS  clock pin slew typical worst 42.2 ps, 0 of 10257 pins over 60 ps
+
+The scan shift simulation passed, 8 of 8 chains over 1,442 cycles.
