@@ -263,19 +263,20 @@ folder outside the checkout if you want the results to survive it.
 
 - **Sign-off of the current commit.** The one-lane block with the RTL and
   SDC of commit f94de8f and later, run one-2 (see
-  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)), has been routed and
-  repaired three times through its ECO without a passing clock report.
-  Its tree leaves two port registers at the edge of the 44.4 ps window:
-  `evt_tvalid`, 125 um from its trunk driver, and `skid_valid`, 49 um from
-  its leaf buffer. The ECO's own-buffer rules for the first were
+  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)), went through its ECO
+  four times. Its tree left two port registers at the edge of the 44.4 ps
+  window: `evt_tvalid`, 125 um from its trunk driver, and `skid_valid`, 49
+  um from its leaf buffer. The ECO's own-buffer rules for the first were
   predicted +31.7 ps and +27.6 ps and came to about +45 ps and +43 ps,
   because the wire ahead of the buffer is shared with other leaves of its
-  trunk net. Driving the buffer from the trunk level above (commit
-  94388e8) brought it to +33 ps with a 118 ps clock edge. The second
-  register was never judged by the ECO until commit b55ea43 gave it the
-  clock report's register set. Release 1.0's hand-off stays that of commit
-  f7d2cc0 until a full pass of the current commit is signed off at the
-  release bars.
+  trunk net, and driving the buffer from the trunk level above (commit
+  94388e8) gave +33 ps with a 118 ps clock edge. The second register was
+  not judged by the ECO until commit b55ea43 gave it the clock report's
+  register set. The fourth pass, at commit c43749d, passes the clock
+  report at SS, TT and FF (`evt_tvalid` +40.5 ps at SS), the read-back and
+  the scan shift; its full sign-off and the release bars are recorded in
+  the run record. Until they pass, release 1.0's hand-off stays that of
+  commit f7d2cc0.
 - **`ifd2` grid.** The placement estimate reads the two-lane grid's
   effective resistance as the one-lane grid's (0.343 ohm against 0.349
   ohm), and sign-off's IR on run ifd2-2 reads 2.65% on VDD at 54.17 mW
