@@ -1,18 +1,18 @@
 name,figure,value
 ifd,bench_bins_per_cycle,1
-ifd,cell_area_um2,10376
+ifd,cell_area_um2,10471.2
 ifd,core_area_um2,32479.6
 ifd,die_area_um2,34154.5
 ifd,excepted_endpoints,162
-ifd,exceptions,10
-ifd,hold_slack_ns,0.008921
-ifd,max_delays_ns,0.888889
+ifd,exceptions,12
+ifd,hold_slack_ns,0.011647
+ifd,max_delays_ns,1.55556
 ifd,period_ns,0.888889
-ifd,power_mw,44.7945
-ifd,setup_slack_ns,0.002154
-ifd,synth_cells,62301
-ifd,timed_endpoints,43592
-ifd,wire_length_um,396380
+ifd,power_mw,44.7823
+ifd,setup_slack_ns,0.006096
+ifd,synth_cells,62224
+ifd,timed_endpoints,43624
+ifd,wire_length_um,399569
 ifd2,bench_bins_per_cycle,1
 ifd2,cell_area_um2,11601.2
 ifd2,core_area_um2,37327.7
