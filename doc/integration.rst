@@ -7,18 +7,13 @@ chains. This page gives what you need to place, connect, power and time an
 instance. Ports and registers are in :doc:`interface`, the outline and pin
 plan in :doc:`floorplan`.
 
-Figures marked main-10 come from run main-10, a sign-off run from a
-clean clone of commit 3477125 at fourteen threads, resumed at commit
-8404b77 for the ECO's second pass, and its final database
-(see *Clean clone without the mirroring step (main-10)*). Its views are
-the ones committed. ``signoff run`` on that database with
-those views committed (run main-10s) gave SIGNOFF PASS, with setup and
-hold met in both modes at every corner. The release run rel-2 (see
-*Release run of commit f7d2cc0 (rel-2)*) rebuilt the same database and
-views, its read-back logs equal main-10's apart from paths and times, and
-its sign-off at the release bars passed, so every figure marked main-10
-holds for release 1.0. Timing through the SRAMs rests on their
-typical-only views and is an estimate.
+Figures marked one-2 come from run one-2, which built release 1.0.1 (see
+*One-lane block after the three fixes (one-2)*), on its final database
+and the views that are committed. Its sign-off at the release bars
+passed, with setup and hold met in both modes at every corner. Figures
+marked main-10 come from release 1.0's run main-10; they concern the pins
+and the power grid, which release 1.0.1 keeps unchanged. Timing through
+the SRAMs rests on their typical-only views and is an estimate.
 
 Placement
 ---------
@@ -29,8 +24,8 @@ west edge. Leave the west edge free for those routes. The other two edges
 carry no pins.
 
 Signals use M1 to M7 only. The abstract blocks M1 to M7 from the origin to
-259.21 x 129.43 um (main-10), the extent of the block's own shapes, so a
-band of about 2.1 um along the east edge and 1.3 um along the north edge
+259.21 x 129.49 um (one-2), the extent of the block's own shapes, so a
+band of about 2.1 um along the east edge and 1.2 um along the north edge
 is open on every layer. Keep your routes out of that band, or give the
 block a halo. On M8 and M9 the abstract declares only the block's own
 straps (see Power), so your straps on those layers can run over the whole
@@ -83,24 +78,24 @@ Clocks and resets
 
    * - Clock
      - What the chip must supply
-     - Insertion at SS, min / mean / max (main-10)
-     - Insertion at FF, min / mean / max (main-10)
+     - Insertion at SS, min / mean / max (one-2)
+     - Insertion at FF, min / mean / max (one-2)
    * - ``clk``
      - 1.125 GHz (888.889 ps) core clock, from the DFE's clock tree
-     - 275.8 / 330.8 / 381.1 ps
-     - 169.1 / 203.5 / 232.7 ps
+     - 281.0 / 340.1 / 403.7 ps
+     - 174.6 / 210.8 / 248.4 ps
    * - ``pclk``
      - 200 MHz APB clock, asynchronous to ``clk``
-     - 98.5 / 104.6 / 114.1 ps
-     - 57.8 / 63.0 / 68.1 ps
+     - 96.2 / 104.3 / 115.0 ps
+     - 57.4 / 64.1 / 69.8 ps
 
-Insertion runs from the clock port to every register's clock pin, 10,046
-sinks on ``clk`` and 208 on ``pclk`` (main-10), with the constraints' BUFx4
+Insertion runs from the clock port to every register's clock pin, 10,054
+sinks on ``clk`` and 208 on ``pclk`` (one-2), with the constraints' BUFx4
 driver in front of the port (``make clock-report`` on the final database
 with sign-off's parasitics). The mean is the figure that the port budgets
 count from. The timing models carry the same trees without the driver as
-their clock-tree arcs, 250.3 to 372.5 ps at SS and 158.3 to 230.3 ps at FF
-on ``clk``, rising edge (main-10 views). The port budgets assume that the DFE's registers
+their clock-tree arcs, 255.3 to 395.2 ps at SS and 163.5 to 246.1 ps at FF
+on ``clk``, rising edge (one-2 views). The port budgets assume that the DFE's registers
 are clocked at the block's mean arrival. If your tree reaches them earlier
 or later, the difference comes out of the budgets.
 
@@ -192,7 +187,7 @@ and their budget is nominal. ``rst_n`` and ``presetn`` are bounded to one
 check. ``scan_mode`` and ``scan_en`` must stay low in functional operation.
 
 The block's own slack on these budgets, timed from the final database with
-sign-off's parasitics, one corner a session (main-10, ``make readback``):
+sign-off's parasitics, one corner a session (one-2, ``make readback``):
 
 .. list-table::
    :header-rows: 1
@@ -204,43 +199,43 @@ sign-off's parasitics, one corner a session (main-10, ``make readback``):
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +216.2 ps
-     - +373.7 ps
-     - +68.4 ps
-     - +18.8 ps
+     - +211.6 ps
+     - +369.0 ps
+     - +80.3 ps
+     - +26.0 ps
    * - Event stream in
-     - +44.8 ps
-     - +216.2 ps
-     - +59.3 ps
-     - +18.9 ps
+     - +38.1 ps
+     - +206.4 ps
+     - +65.6 ps
+     - +35.1 ps
    * - Event stream out
-     - +262.8 ps
-     - +358.6 ps
-     - +70.0 ps
-     - +30.6 ps
+     - +245.9 ps
+     - +343.4 ps
+     - +73.6 ps
+     - +34.8 ps
    * - APB in
-     - +2319.2 ps
-     - +2396.4 ps
-     - +64.2 ps
-     - +20.6 ps
+     - +2321.0 ps
+     - +2397.6 ps
+     - +46.7 ps
+     - +13.7 ps
    * - APB out
-     - +2006.1 ps
-     - +2247.7 ps
-     - +357.9 ps
-     - +173.4 ps
+     - +2027.6 ps
+     - +2256.6 ps
+     - +334.9 ps
+     - +162.0 ps
    * - Scan in
-     - +495.8 ps
-     - +637.4 ps
-     - +41.0 ps
-     - +16.5 ps
+     - +492.5 ps
+     - +634.6 ps
+     - +55.8 ps
+     - +18.3 ps
    * - Scan out
-     - +507.6 ps
-     - +624.8 ps
-     - +111.8 ps
-     - +54.1 ps
+     - +487.5 ps
+     - +615.3 ps
+     - +113.0 ps
+     - +54.7 ps
 
-``evt_tready`` is the tight one. Its buffer tree leaves +44.8 ps of setup
-at SS (main-10), the least of any group. Do not spend more than its 400 ps
+``evt_tready`` is the tight one. Its buffer tree leaves +38.1 ps of setup
+at SS (one-2), the least of any group. Do not spend more than its 400 ps
 outside the block.
 
 Hold margin for flat timing
@@ -251,15 +246,15 @@ with its neighbours than when the block is timed alone. The block therefore
 targets at least +6 ps of hold at SS and FF at sign-off. The flow repairs
 hold with 15 ps beyond the 8 ps uncertainty at the clock-tree and
 global-route stages and 11 ps in the ECO, on sign-off's parasitics, so
-that the reroutes keep the 6 ps. Run main-10 left +22.4 ps at SS and
-+8.9 ps at FF in both modes, the least of it at FF on a lane queue
-register into the lane SRAM's write data, a path through the SRAM's
+that the reroutes keep the 6 ps. Run one-2 left +26.0 ps at SS and
++11.6 ps at FF in both modes, the least of it at FF on a spectrogram
+register into the SPG SRAM's write data, a path through the SRAM's
 typical-only view. The path from ``rst_n`` into
 ``u_core_reset.u_sync.stage1`` is timed for hold only in shift, and the
 ECO's shift session repairs it on sign-off's parasitics when it needs it
-(in main-10 the worst shift hold was +16.6 ps before the ECO, so that
-session changed nothing). Setup stays positive, with +2.2 ps at SS
-(main-10).
+(in one-2's last pass the worst shift hold was +12.9 ps before the ECO,
+so that session changed nothing). Setup stays positive, with +6.1 ps at
+SS (one-2).
 Time the block flat at FF before you freeze a chip around it.
 
 Power
@@ -288,13 +283,13 @@ straps, 10 points on VDD and 15 on VSS, which stand for the bumps at a
      - Run
    * - Block power, ``workload`` test at TT
      - 44.8 mW (estimate)
-     - main-10
+     - one-2
    * - Static drop on VDD
      - 2.33% (16.3 mV), estimate
-     - main-10
+     - one-2
    * - Static drop on VSS
-     - 1.53% (10.7 mV), estimate
-     - main-10
+     - 1.54% (10.8 mV), estimate
+     - one-2
    * - SRAM power in the analysis
      - 4 mW for HIST (256x256), 2.5 mW each for SPG and CYC0 (256x128),
        2 mW each for MAT0 and MAT1 (64x256), 13 mW in all
@@ -308,12 +303,12 @@ analysis must be repeated with your feed points.
 Scan
 ----
 
-Every flop is a mux-scan flop, and the 10,248 flops form eight chains of
-1,281 cells each from ``scan_in[k]`` to ``scan_out[k]`` (main-10). Chain 6
-starts with the 207 ``pclk`` flops and crosses to its 1,074 ``clk`` flops
+Every flop is a mux-scan flop, and the 10,256 flops form eight chains of
+1,282 cells each from ``scan_in[k]`` to ``scan_out[k]`` (one-2). Chain 5
+starts with the 207 ``pclk`` flops and crosses to its 1,075 ``clk`` flops
 through ``scan_lockup_latch``, a latch on ``pclk`` that is transparent while
 ``pclk`` is low. Every scan cell inverts, so ``scan_out`` is inverted
-whenever a chain's length is odd, as it is for all eight. The chain order is
+whenever a chain's length is odd; with 1,282 cells, no chain inverts. The chain order is
 in the build's ``reports/3_place_scan_chains.txt``, and :doc:`scan` gives
 the shift procedure.
 
@@ -322,8 +317,8 @@ In shift, ``scan_mode`` and ``scan_en`` are high and the tester drives
 5 ns of input and output delay around the mean ``clk`` arrival. The latch
 lets the two clock ports arrive up to half a shift period apart, and
 ``make scan-shift`` flushed all eight chains both with the clocks together
-and with ``clk`` 3 ns behind ``pclk`` (main-10). Hold in shift was +22.4 ps
-at SS, +16.2 ps at TT and +8.9 ps at FF (main-10). The minimum input delay
+and with ``clk`` 3 ns behind ``pclk`` (one-2). Hold in shift was +26.0 ps
+at SS, +17.9 ps at TT and +11.6 ps at FF (one-2). The minimum input delay
 in shift is zero, so ``rst_n`` has a hold check into the first stage of its
 synchronizer; the ECO repairs that path in its shift session (see Hold
 margin for flat timing).
@@ -367,7 +362,7 @@ loaded, and one for each mode's SDC.
 
 The abstract and both timing models carry no date and come out the same
 from the same database, so they can be compared with committed copies.
-The repository carries main-10's ``ifd.lef``, ``ifd_slow.lib`` and
+The repository carries one-2's ``ifd.lef``, ``ifd_slow.lib`` and
 ``ifd_fast.lib`` under ``views/`` (``make views-commit``), and every full
 sign-off run checks that its build writes them equal.
 
@@ -398,7 +393,7 @@ The read-back fails when a port group misses its budget on the views, when
 the SDC gives a port another budget, when a pin is on another edge or out
 of the pin file's order, or when a port lacks its setup, hold or
 clock-to-output arc. The table gives the slack on the views and its
-difference from the block's own slack (views minus block), on the main-10
+difference from the block's own slack (views minus block), on the one-2
 database and its views.
 
 .. list-table::
@@ -411,46 +406,46 @@ database and its views.
      - Hold at SS
      - Hold at FF
    * - Bin stream
-     - +245.0 (+28.9)
-     - +386.5 (+12.8)
-     - +91.4 (+23.0)
-     - +33.5 (+14.7)
+     - +240.7 (+29.1)
+     - +387.5 (+18.5)
+     - +105.3 (+25.1)
+     - +39.0 (+13.0)
    * - Event stream in
-     - +77.7 (+32.8)
-     - +231.9 (+15.8)
-     - +80.8 (+21.5)
-     - +33.7 (+14.8)
+     - +68.5 (+30.3)
+     - +227.7 (+21.3)
+     - +88.9 (+23.3)
+     - +47.5 (+12.5)
    * - Event stream out
-     - +255.6 (-7.2)
-     - +357.8 (-0.8)
-     - +100.2 (+30.2)
-     - +45.1 (+14.6)
+     - +238.7 (-7.2)
+     - +337.2 (-6.2)
+     - +104.1 (+30.6)
+     - +52.5 (+17.6)
    * - APB in
-     - +2327.6 (+8.4)
-     - +2400.9 (+4.5)
-     - +76.8 (+12.6)
-     - +26.9 (+6.2)
+     - +2329.6 (+8.7)
+     - +2401.8 (+4.2)
+     - +58.0 (+11.3)
+     - +19.5 (+5.8)
    * - APB out
-     - +1996.8 (-9.3)
-     - +2243.8 (-4.0)
-     - +384.9 (+27.1)
-     - +186.0 (+12.5)
+     - +2018.2 (-9.4)
+     - +2252.8 (-3.7)
+     - +361.3 (+26.4)
+     - +174.0 (+12.0)
    * - Scan in
-     - +523.6 (+27.8)
-     - +649.4 (+12.0)
-     - +61.6 (+20.6)
-     - +28.5 (+12.0)
+     - +520.8 (+28.3)
+     - +652.8 (+18.2)
+     - +78.6 (+22.8)
+     - +29.4 (+11.1)
    * - Scan out
-     - +500.2 (-7.4)
-     - +624.2 (-0.6)
-     - +140.8 (+29.0)
-     - +68.0 (+13.9)
+     - +480.1 (-7.5)
+     - +609.1 (-6.2)
+     - +142.2 (+29.2)
+     - +71.8 (+17.1)
 
 All figures are in ps. Every group met its budget at both corners, all 229
 south and 103 west pins stood in order on their edges, and no arc was
-missing. The views read up to 33 ps more setup slack and up to 30 ps more
-hold slack than the block has, the size of the missing 5% derate on a
-330 ps clock tree at SS. Subtract the difference from the views' slack, or
+missing. The views read up to 30.3 ps more setup slack and up to 30.6 ps
+more hold slack than the block has, the size of the missing 5% derate on
+a 340 ps clock tree at SS. Subtract the difference from the views' slack, or
 time flat, wherever a group comes near its budget. ``evt_tready`` at SS is
-such a case: the views give +77.7 ps where the block has +44.8 ps
-(main-10).
+such a case: the views give +68.5 ps where the block has +38.1 ps
+(one-2).

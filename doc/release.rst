@@ -1,5 +1,85 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's block with three faults mended. It has the
+same outline, ports, pin positions, clocks, modes, SRAMs and targets, and
+replaces release 1.0's hand-off.
+
+- **Classifier.** An abort token that follows the previous integration's
+  last compare by one or two cycles opens and closes an integration of its
+  own, and the end record carries its own generation. In release 1.0 an
+  assertion in ``ifd_classifier`` fired on that legal input (a framing
+  error 17 cycles after a clean bin 511), and ``classifier_idle`` could
+  rise while the token was still in flight.
+- **STATUS bit 4** falls whenever an end record is queued. In release 1.0
+  it stayed high once the integrations-ended count had stopped at 65,535.
+- **Read data bound.** ``core_rdata`` and ``core_slverr`` reach the APB
+  response synchronizer within three quarters of a ``clk`` period with
+  clock latency counted, so that they arrive ahead of the acknowledge. In
+  release 1.0 the one-period bound ignored the skew between their
+  launching flops and the acknowledge's.
+
+The testbench's ``framing_gap`` test and the wrap test's STATUS readings
+fail on release 1.0's RTL and pass on this one (verification guide,
+Framing errors behind a clean integration).
+
+Commit and run
+~~~~~~~~~~~~~~
+
+Run one-2 built the block with ``make signoff DESIGN=ifd THREADS=14``:
+from a clean clone of commit d93e9de through detailed route, and from the
+first ECO pass on at commit c43749d, whose synthesis, floorplan,
+placement, clock-tree and routing inputs equal d93e9de's. Its ECO was
+run four times while its rules for late port registers were mended; the
+run record (Runs, One-lane block after the three fixes) gives each pass.
+``signoff run --record`` at c43749d wrote the record and failed only
+``rebuilt``, against release 1.0's views. Commit 8cd3811 holds its views
+and record, and ``signoff run signoff/ifd.toml --release`` on run one-2's
+build at that commit gave **SIGNOFF PASS**: 31 checks passed, among them
+``rebuilt`` (3 of 3), ``rtl`` (7 of 7), ``faults`` (7 of 7) and ``record``
+(16 of 16), and frozen, antenna and levels were not applicable. **Release
+1.0.1 is signed off.**
+
+Run one-2's build is not a clean clone of one commit: it went on in one
+checkout as the ECO scripts changed. Each time, the stages before the
+changed one were shown to give the same result with the new scripts (DEF
+of the first pass's placed database equal), or were built again.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run one-2 (sign-off at c43749d)
+   * - Setup, func
+     - +6.1 ps at SS, +151.3 ps at TT, +206.4 ps at FF
+   * - Hold, func and shift
+     - +26.0 ps at SS, +17.9 ps at TT, +11.6 ps at FF
+   * - Port registers of ``clk`` against the mean
+     - 40.5 ps at SS, 34.6 ps at TT, 31.5 ps at FF (``evt_tvalid``)
+   * - Clock pin slew at TT
+     - 42.2 ps, 0 of 10,257 pins over 60 ps
+   * - Data slew
+     - 288.3 ps at SS
+   * - Static IR drop
+     - 2.33% (16.3 mV) on VDD, 1.54% (10.8 mV) on VSS, at 44.78 mW
+   * - Cells
+     - 62,224 synthesized, 78,245 final (10,471 um2, SLVT 0.4%)
+   * - Routing, DRC, LVS
+     - 0 violations; clean
+   * - RTL against the netlist
+     - 164 of 164 outputs proved, 0 differences in 64 random runs
+   * - Coverage and mutants
+     - 99.47% lines, 97.69% branches; 100% and 85% (control)
+
+Release 1.0
+-----------
 
 Release 1.0 hands the interference detector to chip integration as a hard
 block: one flat ASAP7 instance of 261.36 x 130.68 um with five SRAMs, a
@@ -9,7 +89,7 @@ and time it is in :doc:`integration`; ports and registers are in
 :doc:`interface`.
 
 Commit and run
---------------
+~~~~~~~~~~~~~~
 
 Run rel-2 built the release from a clean clone of commit f7d2cc0, which
 holds run main-10's views, with ``make signoff THREADS=14`` beside the
@@ -32,7 +112,7 @@ differently, and was stopped unfinished. Commit 3477125 took that step
 out of the flow, and commit 8404b77 routes each ECO pass from the guides.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ifd.toml --release`` on rel-2's build at commit
 97f1b39 gave **SIGNOFF PASS**, 31 checks passed, with frozen, antenna and
@@ -121,12 +201,8 @@ pin and a dropped arc in them to show that the read-back fails on each.
 Known limits
 ------------
 
-Each limit is also listed in the README's Open items, with what was run
-and what wasn't.
-
-- **Release bars' RTL reading.** Why runs relcheck and relcheck2 read the
-  RTL otherwise than rel-2 at the release bars was not found (see Sign-off
-  verdict).
+These hold for release 1.0.1. Each is also listed in the README's Open
+items, with what was run and what wasn't.
 
 - **SRAM views.** The fakeram views are typical only and are derated by
   10% at SS and FF. Every timing figure through an SRAM, the SRAM power
@@ -134,8 +210,8 @@ and what wasn't.
   holds empty SRAM cells, because the macros have no layout.
 - **Timing models.** ``write_timing_model`` leaves the 5% and 10% derates
   out of the models, so the views read more slack than the block has: up
-  to 33 ps of setup and 30 ps of hold at SS on main-10's views (section
-  Read-back of the integration notes). Time the block flat wherever a
+  to 30.3 ps of setup and 30.6 ps of hold at SS on run one-2's views
+  (``make readback``; section Read-back of the integration notes). Time the block flat wherever a
   port group comes near its budget.
 - **Parasitics.** ASAP7 has one set of extraction rules, so the SS and FF
   SPEF files are equal.
@@ -145,23 +221,27 @@ and what wasn't.
 - **Scan.** The shift simulation flushes all eight chains without real
   delays and simulates no capture. Hold in shift rests on the sign-off
   timing. No test patterns are delivered.
-- **Function.** No test reaches an APB master that holds an access through
-  ``presetn``. The integration number's wrap and the counts' stop at
-  65,535 are reached only by ``make wrap-test``, a bench of its own that
-  compares records field by field but not with the reference model, and
-  sees only 73 of its 66,049 clean end records at the port. Mutants 91,
-  101 and 107 survive the testbench; their SymbiYosys proofs under
-  ``tests/mutants/`` run in ``make ci`` (``make proofs``), each also on a
-  bad input that it must fail.
+- **Function.** An APB access that the master holds through ``presetn``
+  is tested in functional mode only. The integration number's wrap and the
+  counts' stop at 65,535 are reached only by ``make wrap-test``, a bench of
+  its own that compares records field by field but not with the reference
+  model, and sees only 73 of its 66,049 clean end records at the port.
+  Mutants 91, 101 and 108 survive the testbench; their SymbiYosys proofs
+  under ``tests/mutants/`` run in ``make ci`` (``make proofs``), each also
+  on a bad input that it must fail.
 - **Flow.** The clock-tree, shift-hold and global-route stages read the
   SDC before their estimated parasitics, so their port references differ
   from sign-off's; the ECO, on sign-off's parasitics, corrects for that.
   Routes of only the nets that an ECO pass changed stopped on DRT-1231 at
   pins that the pass had not touched (runs main-7 to main-10), so each pass
-  now drops every signal wire and routes from the guides, about 78 minutes
-  a pass at fourteen threads.
-- **Repeatability.** The flow without the mirroring step repeated itself
-  through global route in three clean clones (main-10, main-10b, rel-2),
-  and through detailed route in two (main-10, rel-2); that the ECO and
-  final stages repeat is shown only when rel-2 builds the committed views
-  equal.
+  now drops every signal wire and routes from the guides, 42 to 49 minutes
+  a pass at fourteen threads in run one-2.
+- **Repeatability.** The flow repeated itself to the hand-off at a fixed
+  thread count for release 1.0 (runs main-10 and rel-2). Release 1.0.1's
+  run one-2 went on in one checkout while its ECO scripts changed; the
+  stages before each change were shown to give equal results with the new
+  scripts or were built again, but no clean clone of commit 8cd3811 has
+  been built to the hand-off.
+- **Port registers.** ``evt_tvalid``'s register stands 40.5 ps from the
+  mean clock arrival at SS, inside the 44.4 ps window by 3.9 ps, on a
+  buffer of its own halfway along its trunk wire.

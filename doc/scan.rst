@@ -35,10 +35,11 @@ The first stage of each ``ifd_sync`` synchronizer is always followed by its
 own second stage in the same chain. A chain therefore never ends on a first
 stage, and a first stage drives nothing but its second stage.
 
-The placement of the current floorplan (one lane) gave these chains. The
-chain list of every build is written to ``reports/3_place_scan_chains.txt``
-in its build folder, and that file is the reference for a test, because the
-order changes whenever the placement does.
+The placement of release 1.0.1's build (run one-2, one lane) gave these
+chains. The chain list of every build is written to
+``reports/3_place_scan_chains.txt`` in its build folder, and that file is
+the reference for a test, because the order changes whenever the placement
+does.
 
 .. list-table::
    :header-rows: 1
@@ -49,19 +50,22 @@ order changes whenever the placement does.
      - Flops
      - ``scan_out``
      - Content
-   * - 0 to 5, 7
+   * - 0 to 4, 6, 7
      - ``scan_in[k]``, ``scan_out[k]``
-     - 1281 each
-     - inverted
+     - 1282 each
+     - true
      - ``clk`` flops only
-   * - 6
-     - ``scan_in[6]``, ``scan_out[6]``
-     - 1281
-     - inverted
-     - 207 ``pclk`` flops, the lock-up latch, 1074 ``clk`` flops
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 1282
+     - true
+     - 207 ``pclk`` flops, the lock-up latch, 1075 ``clk`` flops
 
-The 10,248 flops divide evenly, so every chain has 1281 cells. The
-specification allows the chains to differ by 10% of the longest.
+The 10,256 flops divide evenly, so every chain has 1282 cells, and since
+that length is even, ``scan_out`` carries each bit uninverted. Release
+1.0's placement had 10,248 flops in chains of 1281, each with an inverted
+``scan_out``. The specification allows the chains to differ by 10% of the
+longest.
 
 Lock-up latch
 -------------
@@ -81,7 +85,7 @@ The latch does not invert, and it adds no shift cycle.
 Scan enable tree
 ----------------
 
-``scan_en`` reaches 10,248 flops and 121 clock gates. Left to the timing
+``scan_en`` reaches 10,256 flops and 121 clock gates. Left to the timing
 repair of the placement stage, it got a buffer tree whose leaves drove up
 to 61 ``SE`` pins each from a BUFx5 or BUFx6f. Once routed, those leaves
 stood at 240 to 265 ps at SS, and one of them passed the 320 ps slew limit

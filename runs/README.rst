@@ -345,14 +345,14 @@ records named in the last column give the cause and the fix.
      - 84,026
      - :doc:`ifd2_second`
    * - one-2
-     - d93e9de, moved forward to 9c00890 and 6c4ad15 with equal stage inputs through detailed route
-     - ``make grt`` (``ifd``) from a clean clone at 14 threads, lowest priority, with the fixed RTL and read data bound, then ``make signoff`` in the same clone; detailed route 0 violations, port register ``evt_tvalid`` 47.5 ps from the mean
-     - -7.0
-     - -41.8
-     - +13.2
+     - d93e9de, moved forward with equal stage inputs through detailed route to c43749d; its ECO ran four times as the ECO's port-register rules changed (94388e8, af73ae7, b55ea43, c43749d)
+     - ``make grt`` (``ifd``) from a clean clone at 14 threads, then ``make signoff`` in the same clone with ``--record`` at c43749d (SIGNOFF FAIL on ``rebuilt`` alone, against release 1.0's views), then ``signoff run --release`` at 8cd3811: SIGNOFF PASS, 31 checks passed
+     - +6.1 (sign-off)
      - 0
-     - n/a
-     - 78,224
+     - +11.6 (sign-off, FF, func and shift)
+     - 0
+     - 0
+     - 78,245
      - :doc:`one_lane_fix`
    * - ifd2-2 (``ifd2``)
      - d93e9de, moved forward to e8a8920, 937390e, 6c4ad15 and f679960 with equal stage inputs

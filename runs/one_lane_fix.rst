@@ -249,3 +249,62 @@ the final database passed at every corner:
    PASS  clock pin slew typical worst 42.2 ps, 0 of 10257 pins over 60 ps
 
 The scan shift simulation passed, 8 of 8 chains over 1,442 cycles.
+
+Sign-off
+--------
+
+``make signoff`` ended with ``signoff run signoff/ifd.toml -j 14 --record``
+at commit c43749d (16:13 to 16:26): SIGNOFF FAIL, 29 checks passed, with
+``rebuilt`` alone failed, because ``views/`` still held release 1.0's
+abstract and timing models. It wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +6.1 ps
+     - +151.3 ps
+     - +206.4 ps
+   * - Hold, func and shift
+     - +26.0 ps
+     - +17.9 ps
+     - +11.6 ps
+   * - Port registers of ``clk``
+     - 40.5 ps
+     - 34.6 ps
+     - 31.5 ps
+   * - Data slew
+     - 288.3 ps
+     - 247.0 ps
+     - 233.7 ps
+
+Clock pins switch within 42.2 ps at TT. Static IR drop is 2.33% (16.3 mV)
+on VDD and 1.54% (10.8 mV) on VSS at 44.78 mW on the ``workload`` run.
+Routing, DRC and LVS are clean. ``rtl`` proved all 164 outputs equal and
+found 0 differences in 64 random runs, with 272 of 32,791 compare points
+resting on them. Coverage reads 99.47% of lines and 97.69% of branches,
+and mutants 100% and 85% (control; survivors 91, 101 and 108). All five
+planted faults were caught. The netlist has 62,224 cells synthesized and
+78,245 placed (10,471 um2), with 399,569 um of wire and 754,178 vias.
+
+``make views-commit`` then copied the abstract and both timing models,
+and commit 8cd3811 holds them with the record. The checkout was moved to
+8cd3811, and ``signoff run signoff/ifd.toml -j 14 --release --out
+/var/cache/ifd-build/one-2-release`` ran on the same build from 16:27:
+SIGNOFF PASS, 31 checks passed (frozen, antenna and levels not applicable),
+among them ``rebuilt`` 3 of 3, ``rtl`` 7 of 7, ``faults`` 7 of 7 (two planted
+only at a release) and ``record`` 16 of 16. It ended at 16:54.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 358 s
+   PASS  clocks       13 of 13 items passed, 814 s
+   PASS  rtl          7 of 7 items passed, 872 s
+   PASS  faults       7 of 7 items passed, 733 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ifd: 31 passed; not applicable: frozen, antenna, levels

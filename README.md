@@ -16,86 +16,70 @@ and registers in [doc/interface.rst](doc/interface.rst), the hand-off views
 and their known limits in the release notes,
 [doc/release.rst](doc/release.rst).
 
-**Release 1.0 is signed off at the release bars at commit 97f1b39.**
-The release run, rel-2, built the block with `make signoff THREADS=14`
-from a clean clone of commit f7d2cc0, beside the locked limits, and every
-database and view came out as run main-10's (DEF of the routed databases,
-netlist, SDC and the committed abstract and timing models equal). Its
-sign-off step then ran at commit 97f1b39, whose flow, RTL, constraints,
-limits and views equal f7d2cc0's and whose record holds main-10's
-figures, and `signoff run signoff/ifd.toml --release` gave **SIGNOFF
-PASS**, 31 checks passed (see
-[runs/release_rel2.rst](runs/release_rel2.rst)). The `rtl:random` item,
-which had failed only at `--release` in earlier runs of the same signoff
-version and was listed as pending, passed there with 0 differences, so
-its pending row was taken out after the release. The current flow leaves
-out the mirroring step (commit 3477125) and routes each ECO pass from the
-guides (commit 8404b77). The figures below are rel-2's.
-
-**The block at the current commit is not signed off.** Commit f94de8f
-changes the RTL and the functional constraints of both levels after the
-release, for three faults of release 1.0. The classifier now tracks an
-abort token that follows the previous integration's last compare by one or
-two cycles (before, an assertion fired on that legal input), STATUS bit 4
-now falls whenever an end record is queued (before, it stuck high once the
+**Release 1.0.1 is signed off at the release bars at commit 8cd3811.** It
+is release 1.0's block with three faults mended: the classifier now tracks
+an abort token that follows the previous integration's last compare by one
+or two cycles (before, an assertion fired on that legal input), STATUS bit
+4 falls whenever an end record is queued (before, it stuck high once the
 integrations-ended count had stopped at 65,535), and the read data and
-error now reach the response synchronizer within three quarters of a `clk`
+error reach the response synchronizer within three quarters of a `clk`
 period with clock latency counted (before, the bound ignored the skew
-between their launching flops and the acknowledge's). `make signoff` at this commit
-builds the corrected block, which has not yet been laid out or signed off.
-Release 1.0 as handed over is built by `make signoff THREADS=14` at commit
-f7d2cc0, and the figures below are that build's.
+between their launching flops and the acknowledge's). Run one-2 built it
+with `make signoff DESIGN=ifd THREADS=14`, from a clean clone of commit
+d93e9de through detailed route and at commit c43749d from the ECO on,
+whose earlier stages' inputs equal d93e9de's. `signoff run --record` there
+failed only `rebuilt`, against release 1.0's views. Commit 8cd3811 holds
+one-2's views and record, and `signoff run signoff/ifd.toml --release` on
+one-2's build at that commit gave **SIGNOFF PASS**, 31 checks passed, with frozen, antenna and levels not applicable (see
+[runs/one_lane_fix.rst](runs/one_lane_fix.rst) and the release notes).
+`make signoff THREADS=14` at the current commit builds the same block.
+
+Release 1.0, which 1.0.1 replaces, was signed off at commit 97f1b39 (run
+rel-2, built at commit f7d2cc0; see
+[runs/release_rel2.rst](runs/release_rel2.rst)), and `make signoff
+THREADS=14` at f7d2cc0 rebuilds it.
 
 ![Routed layout](doc/images/ifd_routed.png)
 
-The picture is the routed block of run main-10, from `make final` (power grid hidden, drawn by `flow/scripts/final.tcl`): SPG,
-CYC0 and HIST along the north edge, the MAT0 and MAT1 stack at the east
-end, the lane fence between CYC0 and HIST, and the port strip along the
-south edge.
+The picture is the routed block of run one-2, from `make final` (power
+grid hidden, drawn by `flow/scripts/final.tcl`): SPG, CYC0 and HIST along
+the north edge, the MAT0 and MAT1 stack at the east end, the lane fence
+between CYC0 and HIST, and the port strip along the south edge.
 
 ## Targets and results
 
-Figures are from the release run rel-2: `make signoff THREADS=14` from a
-clean clone of commit f7d2cc0, whose sign-off step ran with `--release`
-at the release commit 97f1b39 (see
-[runs/release_rel2.rst](runs/release_rel2.rst)). Every sign-off item of
-rel-2 reads as run main-10's (see
-[runs/signoff_main10.rst](runs/signoff_main10.rst)) apart from paths and
-the RTL simulation time, so the figures are main-10's too. Timing through
-the SRAMs rests on their typical-only views and is an estimate.
+Figures are from run one-2's `signoff run --record` at commit c43749d and
+its release run at commit 8cd3811, both on the same build, and from its
+`make signoff` steps (see [runs/one_lane_fix.rst](runs/one_lane_fix.rst)).
+Timing through the SRAMs rests on their typical-only views and is an
+estimate.
 
 | Target | Limit | Result | Status | Run |
 | --- | --- | --- | --- | --- |
-| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | rel-2, `workload` |
-| Core clock | 888.889 ps | 888.889 ps | met | rel-2 |
-| Setup at SS, 5% OCV, 27 ps | 0 ps | +2.2 ps (func); +160.5 ps at TT, +216.2 ps at FF | met | rel-2 |
-| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF (func) | met | rel-2 |
-| Hold in scan shift | 0 ps | +22.4 ps at SS, +16.2 ps at TT, +8.9 ps at FF | met | rel-2 |
-| Port registers against the mean arrival | 44.4 ps | 30.2 ps at SS (`scan_out[2]`), 24.1 ps at TT, 21.8 ps at FF | met | rel-2, `make clock-report` |
-| Clock pin slew at TT | 60 ps | 45.9 ps, 0 of 10,249 pins over | met | rel-2 |
-| Data slew | 320 ps | 271.9 ps at SS, 203.5 ps at FF | met | rel-2 |
-| Routing rules | 0 markers | 0 | met | rel-2 |
-| DRC and LVS (kit deck and pin trace) | clean | clean | met | rel-2 |
-| Static IR drop per rail | 3% | 2.33% (16.3 mV) on VDD, 1.53% (10.7 mV) on VSS, at 44.8 mW on the `workload` run | met | rel-2 |
-| SLVT share | 25% | 0.4% (311 of 76,854 cells) | met | rel-2 final stage |
-| Fence density (register file and lane) | 70% | 62.6% after the ECO (10,594 members) | met | rel-2 ECO stage |
-| Scan chains | 8, within 10% | 8 of 1,281 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | rel-2, `make scan-shift` |
-| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), 52.1% at floorplan | met, frozen | rel-2 (floorplan byte-equal to main-9's) |
-| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,301 synthesized, 76,854 final | met | synthesis sweep, rel-2 |
-| Line and branch coverage | 90% | 99.5% and 97.5% | met | rel-2 |
-| Mutants caught | 85% and 70% (control) | 100% and 85% | met | rel-2 |
-| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | rel-2, `make fourstate` |
-| Committed views rebuilt | equal | 3 of 3 equal: the abstract and both timing models that rel-2 built from a clean clone equal the committed ones, main-10's | met | rel-2 |
-| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 31 checks passed; `rtl` 7 of 7 with every output proved and 0 differences in the random runs, all 7 planted faults caught, record 16 of 16 | met | rel-2, commit 97f1b39 |
+| Throughput (`bench_bins_per_cycle`) | 1.0 | 1.0 | met | one-2, `workload` |
+| Core clock | 888.889 ps | 888.889 ps | met | one-2 |
+| Setup at SS, 5% OCV, 27 ps | 0 ps | +6.1 ps (func); +151.3 ps at TT, +206.4 ps at FF | met | one-2 sign-off |
+| Hold at SS, TT and FF, 8 ps | 0 ps, and +6 ps left for flat timing | +26.0 ps at SS, +17.9 ps at TT, +11.6 ps at FF (func) | met | one-2 sign-off |
+| Hold in scan shift | 0 ps | +26.0 ps at SS, +17.9 ps at TT, +11.6 ps at FF | met | one-2 sign-off |
+| Port registers against the mean arrival | 44.4 ps | 40.5 ps at SS (`evt_tvalid`), 34.6 ps at TT, 31.5 ps at FF | met | one-2 sign-off and `make clock-report` |
+| Clock pin slew at TT | 60 ps | 42.2 ps, 0 of 10,257 pins over | met | one-2 sign-off |
+| Data slew | 320 ps | 288.3 ps at SS, 233.7 ps at FF | met | one-2 sign-off |
+| Routing rules | 0 markers | 0 | met | one-2 sign-off |
+| DRC and LVS (kit deck and pin trace) | clean | clean | met | one-2 sign-off |
+| Static IR drop per rail | 3% | 2.33% (16.3 mV) on VDD, 1.54% (10.8 mV) on VSS, at 44.78 mW on the `workload` run | met | one-2 sign-off |
+| SLVT share | 25% | 0.4% (327 of 78,245 cells) | met | one-2 final stage |
+| Fence density (register file and lane) | 70% | 63.3% after the ECO (10,708 members) | met | one-2 ECO stage |
+| Scan chains | 8, within 10% | 8 of 1,282 flops, 0% spread; shift simulation 8 of 8, also with `clk` 3 ns behind `pclk` | met | one-2, `make scan-shift` |
+| Outline | 2:1, 52% start | 261.36 x 130.68 um (34,155 um2), as release 1.0 | met, frozen | one-2 |
+| Cells (estimate 50,000, ceiling 100,000) | LANES nearest | LANES = 1: 62,224 synthesized, 78,245 final | met | synthesis sweep, one-2 |
+| Line and branch coverage | 90% | 99.47% and 97.69% | met | one-2 sign-off |
+| Mutants caught | 85% and 70% (control) | 100% and 85% | met | one-2 sign-off |
+| Four-state simulation after reset | no unknown | 233 control signals known, 121 clock gates checked | met | one-2, `make fourstate` |
+| Committed views rebuilt | equal | 3 of 3 equal: the abstract and both timing models of run one-2 | met | one-2 release run |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 31 checks passed; `rtl` 7 of 7 with every output proved and 0 differences in the random runs, all 7 planted faults caught, record 16 of 16 | met | one-2, commit 8cd3811 |
 
-Rel-2's sign-off gave SIGNOFF PASS with 31 checks passed and frozen,
-antenna and levels not applicable. Its clock report, the views' read-back
-at SS and FF, both scan shift runs, the four-state simulation and the wrap
-test passed. Main-10's own `signoff run` had failed `rebuilt` alone,
-because its clone held main-9's views, and run main-10s then passed at
-commit f7d2cc0 with main-10's views and wrote `runs/signoff.csv`. Setup at
-SS came out 4.6 ps below main-9's and FF hold 1.9 ps below; both stay
-within their limits.
+The views read back at SS and FF with every group within its budget, and
+the wrap test passed (35,675,005 cycles), in run one-2's `make signoff`.
 
 ## Two-lane derivative `ifd2`
 
@@ -261,22 +245,23 @@ folder outside the checkout if you want the results to survive it.
 
 ## Open items
 
-- **Sign-off of the current commit.** The one-lane block with the RTL and
-  SDC of commit f94de8f and later, run one-2 (see
-  [runs/one_lane_fix.rst](runs/one_lane_fix.rst)), went through its ECO
-  four times. Its tree left two port registers at the edge of the 44.4 ps
-  window: `evt_tvalid`, 125 um from its trunk driver, and `skid_valid`, 49
-  um from its leaf buffer. The ECO's own-buffer rules for the first were
-  predicted +31.7 ps and +27.6 ps and came to about +45 ps and +43 ps,
-  because the wire ahead of the buffer is shared with other leaves of its
-  trunk net, and driving the buffer from the trunk level above (commit
-  94388e8) gave +33 ps with a 118 ps clock edge. The second register was
-  not judged by the ECO until commit b55ea43 gave it the clock report's
-  register set. The fourth pass, at commit c43749d, passes the clock
-  report at SS, TT and FF (`evt_tvalid` +40.5 ps at SS), the read-back and
-  the scan shift; its full sign-off and the release bars are recorded in
-  the run record. Until they pass, release 1.0's hand-off stays that of
-  commit f7d2cc0.
+- **Release 1.0.1's build.** Run one-2 went on in one checkout while the
+  ECO's rules for late port registers changed, and its ECO ran four times
+  (see [runs/one_lane_fix.rst](runs/one_lane_fix.rst)). Its tree left two
+  port registers at the edge of the 44.4 ps window: `evt_tvalid`, 125 um
+  from its trunk driver, and `skid_valid`, 49 um from its leaf buffer.
+  The own-buffer rules for the first were predicted at +31.7 ps and
+  +27.6 ps and came to about +45 ps and +43 ps, because the wire ahead of
+  the buffer is shared with other leaves of its trunk net; driving the
+  buffer from the trunk level above (commit 94388e8) gave +33 ps with a
+  118 ps clock edge. The second register was not judged by the ECO until
+  commit b55ea43 gave it the clock report's register set. The released
+  database has `evt_tvalid` at +40.5 ps at SS on its own buffer halfway
+  along the trunk wire. Before each restart the stages ahead were shown to
+  give the same result with the new scripts (DEF of the first pass's placed
+  database equal) or were built again, but no clean clone of commit
+  8cd3811 has been built to the hand-off, so the flow's repeatability to
+  the hand-off is shown for release 1.0 only (runs main-10 and rel-2).
 - **`ifd2` grid.** The placement estimate reads the two-lane grid's
   effective resistance as the one-lane grid's (0.343 ohm against 0.349
   ohm), and sign-off's IR on run ifd2-2 reads 2.65% on VDD at 54.17 mW
@@ -366,15 +351,14 @@ folder outside the checkout if you want the results to survive it.
 - **Hand-off views.** `make views` writes LEF, netlist, SDC for both
   modes, GDS, the pin order, and SPEF and Liberty at SS and FF, one corner
   a session, from sign-off's SPEF; `make readback` reads them back on a
-  wrapper. Main-10's views read back with every group within its budget at
-  SS and FF (views minus block: setup -9.3 to +32.8 ps and hold +12.6 to
-  +30.2 ps at SS, setup -4.0 to +15.8 ps and hold +6.2 to +14.8 ps at FF).
-  The abstract and both timing models in `views/` are run main-10's,
-  copied by `make views-commit` from its build after its `make views` and
-  read-back had passed at SS and FF, before its `signoff run` ended.
-  Sign-off's `[[rebuilt]]` entries compare them with the views that each
-  full run builds, and the release run at fourteen threads must build
-  them equal.
+  wrapper. Run one-2's views read back with every group within its budget
+  at SS and FF (views minus block: setup -9.4 to +30.3 ps and hold +11.3
+  to +30.6 ps at SS, setup -6.2 to +21.3 ps and hold +5.8 to +17.6 ps at
+  FF). The abstract and both timing models in `views/` are run one-2's,
+  copied by `make views-commit` from its build after its `make views`,
+  read-back and `signoff run --record` had run. Sign-off's `[[rebuilt]]`
+  entries compare them with the views that each full run builds, and
+  one-2's release run found them equal.
   ASAP7 has one set of extraction rules, so both SPEF files are equal, and
   `write_timing_model` leaves the derates out of the models (see
   [doc/integration.rst](doc/integration.rst)).
