@@ -30,9 +30,12 @@ d93e9de through detailed route and at commit c43749d from the ECO on,
 whose earlier stages' inputs equal d93e9de's. `signoff run --record` there
 failed only `rebuilt`, against release 1.0's views. Commit 8cd3811 holds
 one-2's views and record, and `signoff run signoff/ifd.toml --release` on
-one-2's build at that commit gave **SIGNOFF PASS**, 31 checks passed, with frozen, antenna and levels not applicable (see
+one-2's build at that commit gave **SIGNOFF PASS**, 31 checks passed, with
+frozen, antenna and levels not applicable (see
 [runs/one_lane_fix.rst](runs/one_lane_fix.rst) and the release notes).
-`make signoff THREADS=14` at the current commit builds the same block.
+`make signoff THREADS=14` at the current commit runs the same flow; that a
+clean clone repeats one-2's databases to the hand-off has not been shown
+(see Open items).
 
 Release 1.0, which 1.0.1 replaces, was signed off at commit 97f1b39 (run
 rel-2, built at commit f7d2cc0; see
