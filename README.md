@@ -169,9 +169,10 @@ layout check and `signoff run --early`. Every line is tagged with its
 level, and the target fails if either chain fails (`CI_VARIANT_ifd` and
 `CI_VARIANT_ifd2` name the build folders).
 
-`.ci/run` on a clean clone of commit bf1e06d with an empty HOME passed in
-1,084 s (`ifd` 902 s, `ifd2` 1,082 s), beside one fourteen-thread layout
-run, inside the 20-minute aim. The table gives the parts from an earlier
+`.ci/run` on a clean clone of commit fd72424 with an empty HOME passed in
+1,459 s, beside one sign-off run of `ifd2`; on a clean clone of bf1e06d
+beside one fourteen-thread layout run it took 1,084 s (`ifd` 902 s,
+`ifd2` 1,082 s), inside the 20-minute aim. The table gives the parts from an earlier
 run of 2,832 s, while two fourteen-thread layout runs shared the machine;
 the two-lane synthesis and placement take most of a level's time.
 
@@ -279,8 +280,9 @@ folder outside the checkout if you want the results to survive it.
   it gave the same 7 differences, with 176 of 34,580 compare points
   undecided, among them the output registers behind `evt_tdata[10]` to
   `[14]`.
-- **CI time.** The last clean-clone run took 1,084 s beside one layout
-  run; with two layout runs beside it, CI has taken up to 2,832 s.
+- **CI time.** Clean-clone runs took 1,084 s beside one layout run and
+  1,459 s beside one sign-off run; with two layout runs beside it, CI has
+  taken up to 2,832 s.
 - **Release 1.1.** The release build of both blocks from clean clones
   with `--release` has not been run, and `views/` holds no `ifd2` views.
 
