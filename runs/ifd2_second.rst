@@ -304,3 +304,15 @@ feed them. The check rests those registers on random runs, and since the
 differences fall only in cycle 0 they are read as start-state differences;
 this reading was not proved. The row in
 ``signoff/pending`` stays.
+
+Sign-off at the current tests
+-----------------------------
+
+``signoff run signoff/ifd2.toml -j 6`` ran on run ifd2-2's build at
+commit 689703f (17:04 to 17:32), whose tests read the counts in
+``framing_gap`` and hold ``presetn`` low for two cycles in ``resets``. It
+gave SIGNOFF OPEN: 29 checks passed, ``rtl`` is open on its pending
+``tool:`` row with the same 7 cycle-0 differences, and frozen, antenna,
+rebuilt and levels are not applicable. Coverage reads 99.47% of lines and
+97.70% of branches, mutants 90% and 75% (control), and ``record`` 16 of 16.
+The build's ECO ran with the scripts of commit f679960.

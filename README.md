@@ -100,15 +100,21 @@ derived once from the two-lane synthesis and frozen, is 279.72 x 139.86 um,
 and its pins stand where 1.0's do (see the floorplan guide, section
 Two-lane derivative).
 
-**`ifd2` is not signed off.** Its sign-off fails on one item, the random
+**`ifd2` is not signed off.** Its sign-off is open on one item, the random
 runs of `rtl` (see the table), which the same check's proof of every
-output contradicts and which `signoff/pending` lists as a `tool:` row. Its
-full pass at the current RTL and constraints, run ifd2-2 (`make signoff DESIGN=ifd2 THREADS=14` from a
-clean clone of commit d93e9de, see
-[runs/ifd2_second.rst](runs/ifd2_second.rst)), is the source of the layout
-figures below. It routed the block and both ECO passes, wrote the GDS and
-the views, passed the read-back, clock report, scan shift, four-state and
-wrap checks, and ran `signoff run --record` at commit f679960. The earlier pass, run ifd2-1
+output contradicts and which `signoff/pending` lists as a `tool:` row.
+Its full pass at the current RTL and constraints, run ifd2-2 (`make
+signoff DESIGN=ifd2 THREADS=14` from a clean clone of commit d93e9de, see
+[runs/ifd2_second.rst](runs/ifd2_second.rst)), is the source of the
+layout figures below. It routed the block and both ECO passes, wrote the
+GDS and the views, passed the read-back, clock report, scan shift,
+four-state and wrap checks, and ran `signoff run --record` at commit
+f679960 (SIGNOFF FAIL on `rtl:random` alone). `signoff run
+signoff/ifd2.toml` on the same build at commit 689703f, with the current
+tests, gave SIGNOFF OPEN: 29 checks passed and `rtl` is open on the
+pending row. Its ECO ran with the scripts of f679960, which judged only
+the registers that ports reach through buffers; its final clock report,
+which judges every register on a port path, passed. The earlier pass, run ifd2-1
 ([runs/ifd2_first.rst](runs/ifd2_first.rst)), ended in its second pass's
 route too. Run one-1 rebuilt the one-lane block at commit bfd5b58, after
 the derivative's changes to shared scripts, and every database through
@@ -136,7 +142,7 @@ global route equals release 1.0's by `cmp` (see
 | Routing | 0 overflow, 0 markers | 0 overflow at global route, 0 violations after detailed route and after each ECO pass's route; sign-off routing 5 of 5 | met | ifd2-2 |
 | Static IR drop per rail | 3% | 2.65% (18.6 mV) on VDD at 54.17 mW on the `workload` run | met | ifd2-2 sign-off |
 | DRC and LVS (kit deck and pin trace) | clean | clean | met | ifd2-2 sign-off |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `rtl:random` alone (7 differences in cycle 0 while all 164 outputs are proved equal; a `tool:` row in `signoff/pending`) | open | ifd2-2 sign-off, commit f679960 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, `rtl:random` open on its `tool:` row (7 differences in cycle 0 while all 164 outputs are proved equal); coverage 99.47% and 97.70%, mutants 90% and 75% | open | ifd2-2's build, sign-off at commit 689703f |
 
 ## RTL freeze
 
